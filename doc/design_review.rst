@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who worked
+concrete cases through it. A second set of cases came later from a reading of the plan and the
+requirements. Each finding below has its fix and the test or run that covers it. Bench runs are
+named by their ``+test=`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Candidates allowed 8 rows above and below the reference keep all 24 band rows live, so a
+       row change waits for retirement and a group takes 180 to 260 cycles.
+     - high
+     - Current-frame candidates keep their top row within ``ref_y - 6`` to ``ref_y + 6``. The
+       live band is 20 rows, and new rows reuse slots retired a reference row earlier.
+     - ``workload`` (candidates at ``ref_y + 6`` in the first groups of each row,
+       ``group_cycles`` at most 128)
+   * - R2
+     - At a frame change 28 rows need 24 slots, and the stall shows at the sixth or seventh group
+       of the new frame.
+     - medium
+     - ``group_cycles`` leaves out the first eight groups of each frame, and the bench asserts a
+       frame change costs at most 2,000 cycles more than eight groups.
+     - ``workload`` (two frames of alternating feeds, with the assertion)
+   * - R3
+     - A register behind a clock gate that is off at power-up sees no edge during reset, so stale
+       valid bits write garbage later.
+     - high
+     - Every gate enable is the OR of its valid bits and the synchronized reset. The input, skid
+       and output registers are not gated.
+     - gate-level simulation from random starts (sign-off ``gatesim``), ``core_reset``
+   * - R4
+     - Settings taken from the live feed or the live shadow mix two feeds or change inside a
+       group, and a core reset alone leaves the core on reset values.
+     - high
+     - The descriptor carries the frame's settings, latched at ``patch_sof``. After a core reset
+       the configuration is transferred again before ``patch_ready`` rises.
+     - ``feeds``, ``core_reset``, ``reset_transfer``
+   * - R5
+     - Bounds only by the live band send rows past the image, wrap negative rows and let a patch
+       at ``x`` 252 write another row's words.
+     - high
+     - Aggregation is limited to image rows and stripe columns, out-of-window patches are
+       counted and not aggregated, and the reference grid covers every output pixel.
+     - ``edges``
+   * - R6
+     - No 32-bit split holds hundreds of contributions, and ``1/N`` rounds to 0 or is undefined.
+     - medium
+     - Sum field 10 bits wider than the weight field, estimates clamped, ``w`` at least 1 with
+       ``N = 0`` taken as 1, and a pixel whose weight would overflow stops accumulating.
+     - ``thresholds`` (threshold 0, maximum threshold, repeated positions)
+   * - R7
+     - With VSS fed only from ``x = 40`` on, the west strip sees 18 mV on VSS.
+     - high
+     - Feed points VDD at ``x = 10 + 40i``, VSS at ``x = 30 + 40i``, ``y = 20 + 40j``.
+     - sign-off ``ir`` on the routed design (not run yet)
+   * - R8
+     - An outline sized from the synthesized area is already over 50% before hold buffers,
+       taps and the tree.
+     - medium
+     - The outline is fixed at RTL freeze from the growth measured in the first full pass.
+       SRAM clock pins hang on the register tree.
+     - utilization check on the routed design (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A long stall of ``pix_ready`` lets new rows accumulate into band slots whose old rows are
+       not yet sent, corrupting both.
+     - high
+     - A group enters the inverse stage only when every slot of its live band is free or holds
+       the same row, so the stall reaches ``patch_ready``.
+     - ``backpressure`` (a stall longer than a reference row)
+   * - S2
+     - The last reference row of a 2160-row frame is one row down, so retiring three rows per
+       step sends rows that still get updates.
+     - high
+     - Rows become due from the reference row of the group that enters the inverse stage
+       (below ``Y - 6``), whatever the step.
+     - ``workload`` and ``backpressure`` at ``H = 24`` (same remainder as 2160)
+   * - S3
+     - An update written back one cycle before the next same-word add is no longer in flight,
+       so the bypass misses it.
+     - high
+     - The bypass covers every earlier operation whose write has not reached the array when the
+       read samples it, newest first.
+     - ``thresholds`` (repeated positions, same-word updates in adjacent cycles)
+   * - S4
+     - After a core reset alone the block may misalign groups or take a partial frame.
+     - medium
+     - After a core reset the block discards beats until one has both ``patch_start`` and
+       ``patch_sof``, and sends no pixel of the cut frame.
+     - ``core_reset``

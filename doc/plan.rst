@@ -1,0 +1,339 @@
+bm3d_ht specification
+=====================
+
+``bm3d_ht`` is one slice of a broadcast restoration processor. It takes groups of 8x8 luma
+patches from the trajectory fetch block, finds the closest patches of each group, filters them
+by hard thresholding in a 3D transform, aggregates the estimates into a rolling band of rows and
+sends restored pixels of its 240-pixel stripe to the Wiener stage. The ports, registers and
+resets are in the interface document. This document fixes the arithmetic, the pipeline, the
+memories, the clocks and the floorplan.
+
+The block is implemented flat as one level, ``bm3d_ht``, on ASAP7 with metal layers M1 to M7,
+at 943 ps (1.06 GHz) at the SS corner.
+
+Throughput
+----------
+
+The processor restores two UHD 60p feeds in turn, so each slice sees 120 frames a second. A
+frame gives 80 x 720 = 57,600 reference patches per slice, 6.91 million groups a second, which
+at 1.06 GHz leaves 153 cycles per group. We budget 128 cycles per group and keep the rest (16%)
+for row and frame overhead.
+
+The testbench reports ``FIGURE group_cycles N``: the largest number of ``clk`` cycles between the
+first beats of two successive groups of one frame, with ``patch_valid`` and ``pix_ready`` high,
+leaving out the first eight groups of each frame. The limit is 128. The testbench also asserts
+that a frame change costs at most 2,000 cycles more than eight groups.
+
+Function
+--------
+
+All arithmetic is integer. ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity). The bit-exact model in ``model/`` follows this section and writes the testbench's
+expected outputs.
+
+Distance and selection
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each candidate ``p`` (1 to 15), ``D(p)`` is the sum over the 64 pixels of
+``(x_p - x_0)^2``, where ``x_0`` is the reference patch. ``D`` fits 26 bits. Slot 0 is always
+patch 0. Slots 1 to 7 are the seven candidates with the smallest ``D``, in increasing order of
+``D``, ties going to the lower patch number.
+
+Forward 2D transform
+~~~~~~~~~~~~~~~~~~~~
+
+``T`` is the 8-point integer DCT matrix with rows:
+
+.. code-block:: text
+
+   row 0:  64  64  64  64  64  64  64  64
+   row 1:  89  75  50  18 -18 -50 -75 -89
+   row 2:  83  36 -36 -83 -83 -36  36  83
+   row 3:  75 -18 -89 -50  50  89  18 -75
+   row 4:  64 -64 -64  64  64 -64 -64  64
+   row 5:  50 -89  18  75 -75 -18  89 -50
+   row 6:  36 -83  83 -36 -36  83 -83  36
+   row 7:  18 -50  75 -89  89 -75  50 -18
+
+For a patch ``x[i][j]`` (row ``i``, column ``j``):
+
+- rows: ``R[i][u] = (sum_j T[u][j] * x[i][j] + 4) >>> 3`` (17 bits signed)
+- columns: ``F[v][u] = (sum_i T[v][i] * R[i][u] + 1024) >>> 11`` (16 bits signed)
+
+Stack transform and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each coefficient position ``(v, u)`` the eight values ``h0`` to ``h7`` of slots 0 to 7 go
+through an unnormalized 8-point Haar transform:
+
+- level 1: ``a_k = h_2k + h_2k+1``, ``d1_k = h_2k - h_2k+1`` for ``k`` from 0 to 3
+- level 2: ``b_k = a_2k + a_2k+1``, ``d2_k = a_2k - a_2k+1`` for ``k`` from 0 to 1
+- level 3: ``c = b_0 + b_1``, ``d3 = b_0 - b_1``
+
+The thresholds come from the frame's settings, noise level ``sigma`` and factor ``lambda``:
+
+- ``T_base = (lambda * sigma) >> 3``
+- ``T1 = (T_base * 23) >> 4`` for ``d1``
+- ``T2 = (T_base * 32) >> 4`` for ``d2``
+- ``T3 = (T_base * 45) >> 4`` for ``c`` and ``d3``
+
+The factors 23/16, 32/16 and 45/16 approximate the gains sqrt(2), 2 and sqrt(8) of the
+unnormalized levels. A value is kept when its magnitude is at least its threshold, and set to 0
+otherwise. The survivor count ``N`` is the number of kept values over the 512 of the group, so
+``N`` is 512 at a threshold of 0. The inverse transform is:
+
+- ``b_0 = (c + d3) >>> 1``, ``b_1 = (c - d3) >>> 1``
+- ``a_2k = (b_k + d2_k) >>> 1``, ``a_2k+1 = (b_k - d2_k) >>> 1``
+- ``h_2k = (a_k + d1_k) >>> 1``, ``h_2k+1 = (a_k - d1_k) >>> 1``
+
+and each ``h`` is saturated to 16 bits signed (-32768 to 32767) before it is stored.
+
+Inverse 2D transform
+~~~~~~~~~~~~~~~~~~~~
+
+For the filtered coefficients ``G[v][u]`` of one slot:
+
+- columns: ``Q[i][u] = (sum_v T[v][i] * G[v][u] + 64) >>> 7`` (18 bits signed)
+- rows: ``y[i][j] = (sum_u T[u][j] * Q[i][u] + 256) >>> 9``
+- estimate: ``e[i][j] = min(1023, max(0, y[i][j]))``
+
+Weight and aggregation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The group weight is ``w = max(1, 128 / max(N, 1))`` with integer division, so ``w`` lies in 1
+to 128. A slot is aggregated when its patch is from the current frame, its top row lies in
+``max(0, Y - 6)`` to ``min(H - 8, Y + 6)``, where ``Y`` is the reference's top row, and its
+``x`` is at most 248. Other current-frame slots are counted in ``SKIPPED``.
+
+Every pixel keeps a weighted sum of 21 bits and a weight of 11 bits. For each pixel of an
+aggregated slot, in slot order and row order, ``sum += e * w`` and ``weight += w``, unless
+``weight + w`` exceeds 2047. Then both fields hold and the update is counted in ``SATURATED``.
+The sum field cannot overflow, because ``1023 * 2047`` is below ``2^21``.
+
+Output
+~~~~~~
+
+A row is sent when no later group can touch it. The pixel is
+``(sum + (weight >> 1)) / weight`` with integer division, or 0 when the weight is 0, which is
+counted in ``ZERO_WEIGHT`` (own columns only). Every word of the row, margins included, is then
+cleared.
+
+Band movement
+~~~~~~~~~~~~~
+
+The live band of a group is rows ``Y - 6`` to ``Y + 13``, clipped to the image. The band store
+holds 24 rows in slots, row ``r`` in slot ``r mod 24``.
+
+- When a group with reference row ``Y`` enters the inverse stage, every row of its frame below
+  ``Y - 6`` that is not yet retired becomes due. This holds for any step of ``Y``, including the
+  last reference row of a frame, which may lie 1 or 2 rows below the previous one.
+- When the last group of a frame has entered the inverse stage, all its remaining rows up to
+  ``H - 1`` become due.
+- Due rows are retired oldest first, one at a time, word by word.
+- A group may enter the inverse stage only when every slot of its live band is free or already
+  holds the same row of the same frame. Otherwise it waits, and the wait reaches ``patch_ready``
+  once the buffers ahead are full. This covers a long stall of ``pix_ready`` and the overlap of
+  two frames at a frame change.
+
+At a frame change the old frame's last 14 rows and the new frame's first 14 need 28 slots of 24,
+so the first groups of the new frame wait for the few oldest rows. Four rows of 64 words at two
+port cycles a word take about 512 cycles.
+
+Pipeline
+--------
+
+A group passes four stages, each on its own buffer half, so up to four groups are in flight.
+``group_control`` hands buffer halves from stage to stage and carries the group descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Units
+     - Reads
+     - Writes
+     - Cycles per group (LANES 8)
+   * - S1 input
+     - ``patch_input``, ``distance_engine``, ``patch_selector``
+     - patch bus
+     - B0 or B1
+     - 64 plus selection
+   * - S2 forward
+     - ``dct_forward``
+     - B (8 slots, 32 words)
+     - C0 half
+     - 64 plus pipeline
+   * - S3 stack
+     - ``stack_threshold``
+     - C0 half
+     - C1 half
+     - 64 plus pipeline
+   * - S4 inverse
+     - ``dct_inverse``, ``aggregation``
+     - C1 half
+     - A0 to A5
+     - 64 plus bank stalls
+
+A stage finishes a group before it starts the next, so its occupancy is its compute cycles plus
+its pipeline depth. At LANES 8 the compute takes 64 cycles, which leaves 64 for pipeline depth
+and bank stalls. At LANES 4 it takes 128, so any depth at all exceeds the budget. LANES 8 is
+therefore the default and the figure we sign off. LANES 4 is kept for the cell count comparison.
+
+Units
+~~~~~
+
+- ``patch_input`` registers the bus at the west edge and drives ``patch_ready`` from a flop
+  behind a two-entry skid buffer. It keeps the reference patch in a 640-bit register, writes
+  every beat into the candidate buffer and latches the frame settings at ``patch_sof``.
+- ``distance_engine`` computes 16 squared differences per beat, sums them in a pipelined adder
+  tree and accumulates four beats per patch.
+- ``patch_selector`` keeps the seven closest candidates in a sorted list.
+- ``dct_forward`` reads the selected slots from B, runs the row transform, a register transpose
+  and the column transform, LANES coefficients a cycle, and writes C0.
+- ``stack_threshold`` reads eight words of C0 (one coefficient group of all slots), applies the
+  Haar transform, threshold and inverse Haar for each position, counts survivors and writes C1.
+  The count is final before S4 starts.
+- ``dct_inverse`` reads C1 by slot, runs the column transform, a register transpose and the row
+  transform, and streams clamped estimates row by row.
+- ``aggregation`` checks the window rule, weights the estimates and splits each patch row into
+  two or three word updates for the bank of that row.
+- ``bank_controller`` (one per accumulator bank) queues updates and retirement requests and runs
+  the read, add and write-back loop with its bypass.
+- ``band_output`` tracks due rows and slots, issues retirement requests, divides and sends pixels
+  through a registered skid buffer.
+- ``apb_registers`` holds the registers, ``config_sync`` runs the configuration and counter
+  handshakes between the clocks.
+- Wrappers: ``sram_64x256``, ``sram_256x128``, ``clock_gate``, ``synchronizer``,
+  ``reset_synchronizer``.
+
+Group descriptor
+~~~~~~~~~~~~~~~~
+
+The descriptor travels with the group through all stages. It holds the feed, the ``sof`` and
+``eof`` flags, the frame settings (``sigma``, ``lambda``, ``H``), the reference row ``Y``, for
+each slot its ``x``, ``y`` and current flag, and after S3 the survivor count ``N``. Every stage
+takes its settings from the descriptor, never from the live bus or the shadow.
+
+Interface between the transform pipeline and aggregation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``group_pipeline`` holds S1 to S4's transform and the four 64x256 macros. Aggregation and the
+band sit beside it in the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (from pipeline)
+     - Meaning
+   * - ``group_valid``
+     - out
+     - a group is ready to enter S4, descriptor valid
+   * - ``group_accept``
+     - in
+     - aggregation takes it (band slots free). A transfer is ``group_valid`` and ``group_accept``
+       in one cycle.
+   * - ``group_feed``, ``group_sof``, ``group_eof``, ``group_height[11:0]``, ``group_ref_y[11:0]``,
+       ``group_survivors[9:0]``, ``group_slot_x[8*8-1:0]``, ``group_slot_y[8*12-1:0]``,
+       ``group_slot_current[7:0]``
+     - out
+     - descriptor, stable while ``group_valid`` is high
+   * - ``estimate_valid``
+     - out
+     - estimate beat valid
+   * - ``estimate_ready``
+     - in
+     - aggregation can take the beat
+   * - ``estimate_slot[2:0]``, ``estimate_row[2:0]``, ``estimate_column[2:0]``
+     - out
+     - slot, patch row and first patch column of the beat (column 0 or 4 at LANES 4, 0 at
+       LANES 8)
+   * - ``estimate_pixels[LANES*10-1:0]``
+     - out
+     - clamped estimates, lane ``k`` at patch column ``estimate_column + k``
+   * - ``estimate_last``
+     - out
+     - last beat of the group
+
+Beats come in slot order, then row order, then column order, for all eight slots, after the
+group's transfer and before the next group's. The configuration shadow
+(``config_noise``, ``config_lambda``, ``config_height``, two feeds each) and ``core_ready`` come
+into the pipeline from the top level.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Kit cell
+     - Words x bits
+     - Contents
+   * - B0, B1
+     - fakeram7_64x256
+     - 64 x 256
+     - one group's 16 patches, word ``4p + k`` is beat ``k`` of patch ``p``
+   * - C0, C1
+     - fakeram7_64x256
+     - two halves of 32 x 256
+     - coefficients, word ``32 half + 4 slot + q``
+   * - A0 to A5
+     - fakeram_256x128
+     - 256 x 128
+     - accumulators, four pixels a word
+
+Word layouts:
+
+- B: bits 159 to 0 are the beat as on the bus. On beat 0 of a patch, bits 167 to 160 hold
+  ``x``, 179 to 168 ``y`` and bit 180 the current flag. Other bits are 0.
+- C0 and C1: lane ``j`` (bits ``16j+15`` to ``16j``) holds coefficient ``(v, u)`` with
+  ``u = 2q + j / 8`` and ``v = j mod 8``, so each word is two coefficient columns of one slot.
+- A: band row ``r`` lies in bank ``r mod 6`` at address ``((r mod 24) / 6) * 64 + column / 4``.
+  Pixel ``m`` of a word is column ``4 (address mod 64) + m``, with its sum in bits
+  ``32m+20`` to ``32m`` and its weight in bits ``32m+31`` to ``32m+21``.
+
+All macros are single-port. B0 and B1 alternate between S1 and S2 by group. C0 and C1 are shared
+by a fixed schedule: the writing stage uses even cycles and the reading stage odd ones. Each macro
+sits behind a wrapper that registers its inputs, and its read data is captured in a flop before
+any logic. ``scan_mode`` holds every ``ce_in`` low.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+A bank update is a read, an add with bypass select, and a write-back. A retirement is a read and a
+write of zero through the same loop, so that both see every earlier operation on the word. The
+bypass compares the word address with every earlier operation whose write has not reached the
+array when the read samples it, including one written in the same cycle, and takes the newest
+match. The add and its bypass select take one cycle, and read issue to write-back takes at most
+five. A bank serves one read or one write a cycle. The worst group puts 48 updates (96 port
+cycles) on one bank.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 943 ps in ``func``, 10 ns in ``shift``
+     - everything but the APB side
+   * - ``pclk``
+     - 10 ns
+     - ``apb_registers`` and its side of ``config_sync``
+
+The clocks are asynchronous. The only crossings are the configuration and counter handshakes,
+each a request through two synchronizer flops with its data held stable until the acknowledge
+returns. Both resets are synchronized in their own domain by ``reset_synchronizer`` and used as
+synchronous resets, because ASAP7 has no scan flop with an asynchronous reset.
+
+Clock gates (``clock_gate`` around ICGx1 to ICGx4) stop each stage's registers when nothing is in
+flight in it. A gate's enable is the OR of its registers' valid bits and of the synchronized
+reset, so a reset always reaches every gated register. ``scan_en`` is the test enable of every
+gate. The input registers, skid buffers, ``patch_ready`` and the pixel output are not gated.
+
+Modes are ``func`` and ``shift``. Every flop is a scan flop (SDFH, whose output is QN). There are
+16 chains, 15 on ``clk`` and one on ``pclk``, and none ends on a synchronizer's first stage.
