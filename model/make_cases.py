@@ -163,6 +163,20 @@ def tie_group(reference_x, reference_y, index):
     return patches
 
 
+def bank_group(generator, reference_x, reference_y, height, image):
+    """Every slot on rows of one bank pair, three words a row: the most updates on two banks."""
+    low, high = window(reference_y, height)
+    rows = [y for y in (reference_y - 6, reference_y, reference_y + 6) if low <= y <= high]
+    patches = [patch(reference_x, reference_y, 1, image)]
+    while len(patches) < 16:
+        x = min(247, max(1, reference_x + int(generator.integers(-8, 9))))
+        if x % 4 == 0:
+            x += 1
+        y = rows[int(generator.integers(len(rows)))]
+        patches.append(patch(x, y, 1, image))
+    return patches
+
+
 def repeated_group(reference_x, reference_y, current_image, position):
     patches = [patch(reference_x, reference_y, 1, current_image)]
     for _ in range(15):
@@ -214,8 +228,9 @@ def grid_frame(case, height, current_image, adjacent_image, style="normal", limi
 
 def case_workload():
     case = Case("workload", 1)
-    program = registers(24, 40, 24, 12, 72, 24)
-    case.frame(0, bm3d_ht.Settings(24, 40, 24), grid_frame(case, 24, 0, 1), program=program)
+    # a 40-row frame wraps the 24-slot band and reaches row blocks 3 and 4
+    program = registers(24, 40, 40, 12, 72, 24)
+    case.frame(0, bm3d_ht.Settings(24, 40, 40), grid_frame(case, 40, 0, 1), program=program)
     case.frame(1, bm3d_ht.Settings(12, 72, 24), grid_frame(case, 24, 2, 3))
     return case
 
@@ -225,7 +240,12 @@ def case_stalls():
     program = registers(30, 50, 11, 20, 35, 12)
     groups = grid_frame(case, 12, 4, 5)
     case.frame(1, bm3d_ht.Settings(20, 35, 12), groups, program=program, events={200: (EVENT_LONG_STALL, 17, 0)})
-    case.frame(0, bm3d_ht.Settings(30, 50, 11), grid_frame(case, 11, 0, 1))
+    # bank stalls: worst-case groups that enter the inverse stage back to back after the frame change
+    groups = grid_frame(case, 11, 0, 1)
+    for index in range(12):
+        x, y = grid(11)[index]
+        groups[index] = bank_group(case.generator, x, y, 11, 7)
+    case.frame(0, bm3d_ht.Settings(30, 50, 11), groups)
     return case
 
 
@@ -344,6 +364,8 @@ def case_registers():
     # a tall frame with one group takes ZERO_WEIGHT to its limit
     program = registers(60, 40, 300, 30, 30, 5)
     case.frame(0, bm3d_ht.Settings(60, 40, 300), grid_frame(case, 8, 4, 5, limit=1), program=program)
+    # next frame at once: its groups wait for slots that unclaimed rows of the tall frame still hold
+    case.frame(1, bm3d_ht.Settings(30, 30, 5), grid_frame(case, 8, 0, 1, limit=3))
     return case
 
 

@@ -915,7 +915,7 @@ module bm3d_ht_tb;
     wait_core_ready("COUNT_CLEAR");
     flush_expectations();
     check_counters(0);
-    stream_case(1, 2);
+    stream_case(1, frame_count - 1);
     finish_case();
   endtask
 
