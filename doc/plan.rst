@@ -125,8 +125,9 @@ The live band of a group is rows ``Y - 6`` to ``Y + 13``, clipped to the image. 
 holds 24 rows in slots, row ``r`` in slot ``r mod 24``.
 
 - When a group with reference row ``Y`` enters the inverse stage, every row of its frame below
-  ``Y - 6`` that is not yet retired becomes due. This holds for any step of ``Y``, including the
-  last reference row of a frame, which may lie 1 or 2 rows below the previous one.
+  ``Y - 6`` that is not yet retired becomes due. This holds for every step of ``Y`` that the
+  reference grid allows (3 rows, or 1 or 2 rows to the last reference row of a frame). Larger
+  steps are outside the fetch block contract, and the block may then send wrong rows or stall.
 - When the last group of a frame has entered the inverse stage, all its remaining rows up to
   ``H - 1`` become due.
 - Due rows are retired oldest first, one at a time, word by word.
@@ -136,8 +137,14 @@ holds 24 rows in slots, row ``r`` in slot ``r mod 24``.
   two frames at a frame change.
 
 At a frame change the old frame's last 14 rows and the new frame's first 14 need 28 slots of 24,
-so the first groups of the new frame wait for the few oldest rows. Four rows of 64 words at two
-port cycles a word take about 512 cycles.
+so the first groups of the new frame wait for the old rows whose slots they need. The old row
+``H - 14 + k`` lies in slot ``(H - 14 + k) mod 24``, so the count depends on ``H mod 24``:
+
+- ``H = 2160`` (a multiple of 24): the old rows in slots 10 to 13 must go first, four rows of
+  about 133 cycles each.
+- ``(H - 1) mod 24`` at most 13: all 14 old rows must go first. This is the worst case, about
+  1,860 cycles of retirement, part of which overlaps the old frame's last groups. The bench
+  measures 1,440 cycles at ``H = 40`` against the 2,000-cycle bound.
 
 Pipeline
 --------

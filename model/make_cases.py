@@ -177,6 +177,22 @@ def bank_group(generator, reference_x, reference_y, height, image):
     return patches
 
 
+def window_group(generator, reference_x, reference_y, image, rows):
+    """Every candidate from the current frame, with its top row in rows, so that every slot is aggregated."""
+    patches = [patch(reference_x, reference_y, 1, image)]
+    while len(patches) < 16:
+        x = min(248, max(0, reference_x + int(generator.integers(-9, 10))))
+        y = int(generator.integers(rows[0], rows[1] + 1))
+        patches.append(patch(x, y, 1, image))
+    return patches
+
+
+def slot_top_row(images, group, slot):
+    pixels = [bm3d_ht.patch_pixels(images, p[3], p[4], p[5]) for p in group]
+    slots, _ = bm3d_ht.select_slots(pixels)
+    return group[slots[slot]][1]
+
+
 def repeated_group(reference_x, reference_y, current_image, position):
     patches = [patch(reference_x, reference_y, 1, current_image)]
     for _ in range(15):
@@ -366,6 +382,23 @@ def case_registers():
     case.frame(0, bm3d_ht.Settings(60, 40, 300), grid_frame(case, 8, 4, 5, limit=1), program=program)
     # next frame at once: its groups wait for slots that unclaimed rows of the tall frame still hold
     case.frame(1, bm3d_ht.Settings(30, 30, 5), grid_frame(case, 8, 0, 1, limit=3))
+    # one group a reference row down a tall frame, then a few that aggregate every slot in row blocks 48 to 51,
+    # in all four band quarters
+    program = registers(60, 40, 300, 28, 36, 416)
+    targets = {390: [(8, 384, 389), (125, 390, 395), (245, 384, 396)], 393: [(50, 387, 399)],
+               396: [(170, 396, 401)], 399: [(11, 393, 405)], 402: [(200, 402, 407)], 405: [(98, 399, 408)]}
+    groups = []
+    for index, y in enumerate(reference_rows(416)):
+        if y in targets:
+            groups.extend(window_group(case.generator, x, y, 0, (low, high)) for x, low, high in targets[y])
+        else:
+            x = 8 + 3 * (29 * index % 80)
+            groups.append(normal_group(case.generator, x, y, 416, 0, 1, 2))
+    images = make_images()
+    for slot in range(1, 8):
+        quarters = {(slot_top_row(images, group, slot) % 24) // 6 for group in groups if group[0][1] >= 390}
+        assert quarters == {0, 1, 2, 3}, "slot %d reaches band quarters %s only" % (slot, sorted(quarters))
+    case.frame(1, bm3d_ht.Settings(28, 36, 416), groups, program=program)
     return case
 
 
