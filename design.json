@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/Makefile",
     "sdc": [
-      "constraints/bm3d_ht_func.sdc",
-      "constraints/bm3d_ht_shift.sdc"
+      "constraints/bm3d_ht_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,133 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 8
+BUILD ?= build/flow
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SCRIPTS := flow/scripts
+SDC_FUNC := constraints/bm3d_ht_func.sdc
+SDC_SHIFT := constraints/bm3d_ht_shift.sdc
+
+# Either a plain list of RTL files or the "files" entry of design.json
+RTL_LIST ?=
+ifneq ($(RTL_LIST),)
+RTL_FILES := $(shell cat $(RTL_LIST))
+else
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
+
+# Growth of cell area from the scan netlist to routing, as a share of it
+GROWTH ?= 0.20
+# ABC's target: 943 ps less clock-to-output, setup, uncertainty and derate
+ABC_DELAY ?= 800
+
+# LIBRARIES
+corner_libs = $(filter-out %FAKE.lib %250407.lib.gz,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(1)_$(2)_nldm_*.lib*))
+unzipped = $(patsubst $(PLATFORM)/lib/NLDM/%.lib.gz,$(BUILD)/lib/%.lib,$(1))
+SS_LIBS := $(call unzipped,$(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),SS)))
+FF_LIBS := $(call unzipped,$(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),FF)))
+ABC_LIBS := $(call unzipped,$(call corner_libs,LVT,SS))
+SEQ_LIB := $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM)/lib/NLDM/fakeram_256x128.lib
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x128.lef
+TECH_LEF := $(BUILD)/tech.lef
+
+# Target density of global placement in the open core
+PLACE_DENSITY ?= 0.60
+DIE_WIDTH ?=
+DIE_HEIGHT ?=
+
+export NUM_THREADS BUILD RTL_FILES GROWTH ABC_DELAY PLATFORM SDC_FUNC SDC_SHIFT PLACE_DENSITY DIE_WIDTH DIE_HEIGHT
+export SS_LIBS FF_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS TECH_LEF SEQ_LIB
+export SYNTH_LIBS := $(ABC_LIBS)
+export CELL_LIBS := $(SS_LIBS)
+
+# CONTENT STAMPS
+# A stage's stamp is rewritten only when the hash of its inputs changes, so make reruns a stage on new content, never on a new date.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE setup synth floorplan scan global_place place ci-flow check-floorplan flow-clean
+
+$(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(dir $@)
+	gunzip -c $< > $@
+
+# SETUP
+$(BUILD)/setup.stamp: FORCE
+	$(call stamp,$(SCRIPTS)/seven_layer.py $(SCRIPTS)/read_tech.tcl,$(PLATFORM))
+
+$(TECH_LEF): $(BUILD)/setup.stamp
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON) $(SCRIPTS)/seven_layer.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef $@.new | tee $(BUILD)/logs/0_setup.log
+	TECH_LEF=$@.new $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/read_tech.tcl 2>&1 | tee -a $(BUILD)/logs/0_setup.log
+	mv $@.new $@
+
+setup: $(TECH_LEF) $(SS_LIBS) $(FF_LIBS)
+
+# SYNTHESIS
+$(BUILD)/synth.stamp: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: give RTL_LIST or design.json"; exit 1; }
+	$(call stamp,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(ABC_DELAY) $(SYNTH_LIBS) $(SEQ_LIB))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp | $(SS_LIBS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(YOSYS) -c $(SCRIPTS)/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
+	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.txt | head -4
+
+synth: $(BUILD)/1_synth.v
+
+# PHYSICAL STAGES
+STAGE_COMMON := $(SCRIPTS)/libraries.tcl $(TECH_LEF)
+
+$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v $(TECH_LEF) FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/1_synth.v $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pdn.tcl $(SCRIPTS)/pins.tcl,$(GROWTH) $(DIE_WIDTH) $(DIE_HEIGHT) $(CELL_LIBS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp | $(SS_LIBS) $(FF_LIBS)
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+$(BUILD)/scan.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/2_floorplan.odb $(SCRIPTS)/scan.tcl,)
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.stamp
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
+
+$(BUILD)/global_place.stamp: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/3_scan.odb $(SDC_FUNC) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl,$(PLACE_DENSITY))
+
+$(BUILD)/4_global_place.odb: $(BUILD)/global_place.stamp
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_place.tcl 2>&1 | tee $(BUILD)/logs/4_global_place.log
+
+$(BUILD)/place.stamp: $(BUILD)/4_global_place.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/4_global_place.odb $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/save_image.py,)
+
+$(BUILD)/5_place.odb: $(BUILD)/place.stamp
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log
+	$(PYTHON_EXE) $(SCRIPTS)/save_image.py $(BUILD)/5_place.def $(BUILD)/5_place.png
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+global_place: $(BUILD)/4_global_place.odb
+place: $(BUILD)/5_place.odb
+
+# CHECKS
+ci-flow: $(BUILD)/4_global_place.odb
+	MODE=func DATABASE=$< $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow_func.log
+	MODE=shift DATABASE=$< $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow_shift.log
+	DATABASE=$< TECH_LEF=$(TECH_LEF) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+check-floorplan: $(BUILD)/5_place.odb
+	DATABASE=$< TECH_LEF=$(TECH_LEF) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+flow-clean:
+	rm -rf $(BUILD)

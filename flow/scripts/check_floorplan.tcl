@@ -1,0 +1,332 @@
+read_db $::env(DATABASE)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Targets of the plan
+set utilization_max 50.0
+set utilization_min 40.0
+set aspect 1.5
+set halo 2.0
+set share_max 30.0
+
+# A deliberate fault for testing this script: move one patch pin to the north edge
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "pin"} {
+  set pin [lindex [[$block findBTerm {patch_data[0]}] getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  odb::dbBox_destroy $box
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  odb::dbBox_create $pin [$tech findLayer M5] $middle [expr {[$die yMax] - $width}] [expr {$middle + $height}] [$die yMax]
+}
+
+# UTILIZATION
+# Standard cells with taps, plus macros, over the core, as sign-off measures it
+set area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} continue
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $area / $core_area}]
+puts [format "utilization: %.2f%% of %.0f um2" $utilization $core_area]
+if {$utilization > $utilization_max || $utilization < $utilization_min} {
+  fail [format "utilization %.2f%% outside %.0f%% to %.0f%%" $utilization $utilization_min $utilization_max]
+}
+
+# OUTLINE
+set ratio [expr {double([$die dy]) / [$die dx]}]
+puts [format "outline: %.3f x %.3f um, %.3f:1 north to south" [um [$die dx]] [um [$die dy]] $ratio]
+if {abs($ratio - $aspect) > 0.015 * $aspect} {
+  fail [format "outline ratio %.3f, expected %.1f with the long side north to south" $ratio $aspect]
+}
+
+# MACROS
+if {[llength $macros] != 10} {
+  fail "[llength $macros] macros, expected 10"
+}
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+
+  # Pins facing the core: the edge that carries the signal pins must not lie at the die edge.
+  set edges {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$term getBBox]
+    if {[$pin_box xMin] <= [$box xMin]} {
+      dict set edges west [$box xMin]
+    }
+    if {[$pin_box xMax] >= [$box xMax]} {
+      dict set edges east [$box xMax]
+    }
+  }
+  if {[dict size $edges] != 1} {
+    fail "$name has signal pins on [dict size $edges] vertical edges"
+    continue
+  }
+  set edge [lindex [dict keys $edges] 0]
+  set edge_x [dict get $edges $edge]
+  puts [format "macro: %-24s %-3s at %8.3f %8.3f, pins on its %s edge" $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $edge]
+  if {($edge eq "west" && $edge_x - [$core xMin] < $halo_dbu) || ($edge eq "east" && [$core xMax] - $edge_x < $halo_dbu)} {
+    fail "$name has its pins at the die edge"
+  }
+
+  # Keep-outs: no macro and no standard cell within the halo
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] + $halo_dbu && [$box xMin] < [$other_box xMax] + $halo_dbu &&
+        [$other_box yMin] < [$box yMax] + $halo_dbu && [$box yMin] < [$other_box yMax] + $halo_dbu} {
+      fail "$name and [$other getName] are closer than the $halo um halo"
+    }
+  }
+  # Cells sit only on rows, so the keep-out holds when no row enters the halo.
+  set intruders 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo_dbu && [$box xMin] < [$row_box xMax] + $halo_dbu &&
+        [$row_box yMin] < [$box yMax] + $halo_dbu && [$box yMin] < [$row_box yMax] + $halo_dbu} {
+      incr intruders
+    }
+  }
+  if {$intruders > 0} {
+    fail "$intruders rows inside the halo of $name"
+  }
+}
+
+# PINS
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return unplaced
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+set sides {patch_* west pix_* east apb_* east pclk east presetn east clk north rst_n north scan_* south}
+set layers {patch_* M6}
+set counts {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  set side [pin_side $bterm]
+  dict incr counts $side
+  if {$expected eq ""} {
+    fail "port $name has no side in the plan"
+  } elseif {$side ne $expected} {
+    fail "port $name is on the $side edge, expected $expected"
+  }
+  foreach {pattern layer} $layers {
+    if {[string match $pattern $name] && $side ne "unplaced"} {
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      if {[[$box getTechLayer] getName] ne $layer} {
+        fail "port $name is on [[$box getTechLayer] getName], expected $layer"
+      }
+    }
+  }
+}
+puts "pins: $counts"
+
+# SCAN
+set plain 0
+set scan_flops 0
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name]} {
+    incr scan_flops
+  } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master_name]} {
+    incr plain
+  }
+}
+puts "scan: $scan_flops scan flops, $plain other registers"
+if {$plain > 0} {
+  fail "$plain registers are not scan flops"
+}
+set chains 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set reached 0
+  set seen {}
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "SI"} {
+        set next [[[$term getInst] findITerm QN] getNet]
+        incr length
+        break
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        set reached 1
+      }
+    }
+    if {$reached || $next eq "NULL" || [dict exists $seen $next]} break
+    dict set seen $next 1
+    set net $next
+  }
+  if {$reached && $length > 0} {
+    incr chains
+  }
+}
+if {$chains == 0} {
+  puts "scan: chains not stitched"
+  if {[info exists ::env(REQUIRE_CHAINS)] && $::env(REQUIRE_CHAINS)} {
+    fail "no scan chain is stitched"
+  }
+} else {
+  puts "scan: $chains chains stitched"
+  if {$chains != 16} {
+    fail "$chains chains from scan_in to scan_out, expected 16"
+  }
+}
+
+# ROUTING LAYERS
+foreach name {M8 M9 V7 V8} {
+  if {[$tech findLayer $name] ne "NULL"} {
+    fail "layer $name is in the technology"
+  }
+}
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        fail "supply wire of [$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        fail "port [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+if {[info exists ::env(TECH_LEF)]} {
+  set handle [open $::env(TECH_LEF)]
+  set text [read $handle]
+  close $handle
+  if {[regexp {\m(M8|M9|V7|V8)\M} $text name]} {
+    fail "$::env(TECH_LEF) names $name"
+  }
+}
+
+# FEED POINTS AND STRAP SHARE
+# Every VDD point (10 + 40i, 20 + 40j) and VSS point (30 + 40i, 20 + 40j) lies on an M7 strap of its net.
+set m7 [$tech findLayer M7]
+foreach {net_name first} {VDD 10 VSS 30} {
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] eq $m7 && ![$wire isVia]} {
+        lappend boxes $wire
+      }
+    }
+  }
+  set points 0
+  for {set x $first} {$x * $dbu < [$die xMax]} {incr x 40} {
+    for {set y 20} {$y * $dbu < [$die yMax]} {incr y 40} {
+      incr points
+      set found 0
+      foreach wire $boxes {
+        if {[$wire xMin] <= $x * $dbu && [$wire xMax] >= $x * $dbu && [$wire yMin] <= $y * $dbu && [$wire yMax] >= $y * $dbu} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        fail "no $net_name strap on M7 at the feed point ($x, $y)"
+      }
+    }
+  }
+  puts "feed points: $points for $net_name"
+}
+
+# A track counts as taken when a minimum-width wire on it would break the wide spacing to a strap.
+foreach layer_name {M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set reach [expr {[$layer getWidth] / 2 + round(0.072 * $dbu)}]
+  set spans {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne $layer || [$wire isVia]} continue
+        if {$horizontal} {
+          lappend spans [list [expr {[$wire yMin] - $reach}] [expr {[$wire yMax] + $reach}]]
+        } else {
+          lappend spans [list [expr {[$wire xMin] - $reach}] [expr {[$wire xMax] + $reach}]]
+        }
+      }
+    }
+  }
+  set spans [lsort -unique $spans]
+  set taken 0
+  foreach track $tracks {
+    foreach span $spans {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+        incr taken
+        break
+      }
+    }
+  }
+  set share [expr {100.0 * $taken / [llength $tracks]}]
+  puts [format "strap share: %s %.1f%% of %d tracks" $layer_name $share [llength $tracks]]
+  if {$share > $share_max} {
+    fail [format "straps take %.1f%% of the %s tracks, more than %.0f%%" $share $layer_name $share_max]
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: clean"

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] libraries.tcl]
+load_design $build/4_global_place.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+report_corners "before repair"
+
+# ELECTRICAL REPAIR
+repair_design
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+detailed_placement
+estimate_parasitics -placement
+report_corners "after repair_design"
+
+# TIMING REPAIR
+# Setup is repaired at both corners together. Hold waits for the clock tree.
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "placed"
+
+# REPORTS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set report [open $build/reports/place.txt w]
+foreach channel [list stdout $report] {
+  puts $channel [format "cells %d" $cells]
+  puts $channel [format "cell_area_um2 %.1f" $cell_area]
+  puts $channel [format "tap_area_um2 %.1f" $tap_area]
+  puts $channel [format "macro_area_um2 %.1f" $macro_area]
+  puts $channel [format "utilization_pct %.2f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  puts $channel [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]
+  foreach corner {ss ff} {
+    puts $channel [format "setup_wns_%s_ps %.1f" $corner [expr {min(0, [sta::worst_slack -corner $corner -max])}]]
+    puts $channel [format "setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -corner $corner -max]]
+    puts $channel [format "hold_wns_%s_ps %.1f" $corner [expr {min(0, [sta::worst_slack -corner $corner -min])}]]
+  }
+}
+close $report
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build/reports/place_paths_ss.txt
+report_checks -path_delay max -corner ff -group_path_count 3 -digits 1 > $build/reports/place_paths_ff.txt
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 > $build/reports/place_hold_ff.txt
+
+global_connect
+write_db $build/5_place.odb
+write_def $build/5_place.def
