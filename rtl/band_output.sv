@@ -1,6 +1,6 @@
 // Band slot tracking, group admission, row retirement, division and the pixel bus.
 module band_output #(
-  parameter int FIFO_POINTER_WIDTH = 3
+  parameter int FIFO_POINTER_WIDTH = 4
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -380,24 +380,24 @@ module band_output #(
   end
 
   // DIVIDER PIPELINE
-  // Five stages of two quotient bits each. The remainder stays below
+  // Ten stages of one quotient bit each. The remainder stays below
   // weight << (bit + 1), so each step compares only twelve bits.
-  logic [4:0]  step_valid;
-  logic [4:0]  step_load;
-  logic [87:0] step_remainder [5];
-  logic [39:0] step_quotient [5];
-  logic [43:0] step_divisor [5];
-  logic [3:0]  step_zero [5];
-  logic [2:0]  step_flags [5];
-  logic [87:0] step_remainder_next [5];
-  logic [39:0] step_quotient_next [5];
+  logic [9:0]  step_valid;
+  logic [9:0]  step_load;
+  logic [87:0] step_remainder [10];
+  logic [39:0] step_quotient [10];
+  logic [43:0] step_divisor [10];
+  logic [3:0]  step_zero [10];
+  logic [2:0]  step_flags [10];
+  logic [87:0] step_remainder_next [10];
+  logic [39:0] step_quotient_next [10];
 
-  assign step_load = {step_valid[3:0], capture_valid};
+  assign step_load = {step_valid[8:0], capture_valid};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       capture_valid <= 1'b0;
-      step_valid <= 5'd0;
+      step_valid <= 10'd0;
       zero_weight_increment <= 3'd0;
     end
     else begin
@@ -416,7 +416,7 @@ module band_output #(
     return count;
   endfunction
 
-  for (genvar stage = 0; stage < 5; stage++) begin : gen_step
+  for (genvar stage = 0; stage < 10; stage++) begin : gen_step
     logic        step_clock;
     logic [87:0] remainder;
     logic [39:0] quotient;
@@ -465,21 +465,19 @@ module band_output #(
   end
 
   always_comb begin
-    for (int stage = 0; stage < 5; stage++) begin
+    for (int stage = 0; stage < 10; stage++) begin
       step_remainder_next[stage] = step_remainder[stage];
       step_quotient_next[stage] = step_quotient[stage];
       for (int pixel = 0; pixel < 4; pixel++) begin
-        for (int step = 0; step < 2; step++) begin
-          int         bit_index;
-          logic [11:0] top;
-          logic [11:0] difference;
-          bit_index = 9 - 2 * stage - step;
-          top = step_remainder_next[stage][22*pixel + bit_index +: 12];
-          difference = top - {1'b0, step_divisor[stage][11*pixel +: 11]};
-          if (top >= {1'b0, step_divisor[stage][11*pixel +: 11]}) begin
-            step_remainder_next[stage][22*pixel + bit_index +: 12] = difference;
-            step_quotient_next[stage][10*pixel + bit_index] = 1'b1;
-          end
+        int          bit_index;
+        logic [11:0] top;
+        logic [11:0] difference;
+        bit_index = 9 - stage;
+        top = step_remainder[stage][22*pixel + bit_index +: 12];
+        difference = top - {1'b0, step_divisor[stage][11*pixel +: 11]};
+        if (top >= {1'b0, step_divisor[stage][11*pixel +: 11]}) begin
+          step_remainder_next[stage][22*pixel + bit_index +: 12] = difference;
+          step_quotient_next[stage][10*pixel + bit_index] = 1'b1;
         end
       end
     end
@@ -496,11 +494,11 @@ module band_output #(
 
   always_comb begin
     for (int pixel = 0; pixel < 4; pixel++) begin
-      fifo_pixels[10*pixel +: 10] = step_zero[4][pixel] ? 10'd0 : step_quotient_next[4][10*pixel +: 10];
+      fifo_pixels[10*pixel +: 10] = step_zero[9][pixel] ? 10'd0 : step_quotient_next[9][10*pixel +: 10];
     end
   end
 
-  assign fifo_push = step_valid[4];
+  assign fifo_push = step_valid[9];
   assign fifo_pop = (fifo_count != '0) & (~pix_valid | pix_ready);
 
   always_ff @(posedge clk) begin
@@ -524,7 +522,7 @@ module band_output #(
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_entry[fifo_write_pointer] <= {step_flags[4], fifo_pixels};
+      fifo_entry[fifo_write_pointer] <= {step_flags[9], fifo_pixels};
     end
   end
 

@@ -39,7 +39,8 @@ module dct_forward (
   // SCHEDULE
   // Word w of the group is read in cycle 2w after start, its two rows enter the row
   // transform three and four cycles later, and word (slot, q) is written to the
-  // coefficient buffer in cycle 18 + 8 slot + 2 q, always on the phase of cycle 0.
+  // coefficient buffer in cycle 20 + 8 slot + 2 q, always on the phase of cycle 0.
+  // Stages added to either transform must keep the sum of both depths even.
   logic       running;
   logic [6:0] cycle;
   logic       datapath_clock;
@@ -116,21 +117,22 @@ module dct_forward (
   assign slot_current = read_data[180];
 
   // ROW TRANSFORM
-  logic        row_valid [3];
+  logic        row_valid [4];
   logic [79:0] row_pixels;
 
   assign row_pixels = second_valid ? read_data[159:80] : read_data[79:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < 3; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         row_valid[stage] <= 1'b0;
       end
     end
     else begin
       row_valid[0] <= return_valid[2] | second_valid;
-      row_valid[1] <= row_valid[0];
-      row_valid[2] <= row_valid[1];
+      for (int stage = 1; stage < 4; stage++) begin
+        row_valid[stage] <= row_valid[stage - 1];
+      end
     end
   end
 
@@ -153,6 +155,7 @@ module dct_forward (
     localparam int C2 = coefficient(u, 2);
     localparam int C3 = coefficient(u, 3);
     logic signed [11:0] operand [4];
+    logic signed [21:0] product [4];
     logic signed [21:0] sum;
 
     always_comb begin
@@ -161,9 +164,17 @@ module dct_forward (
       end
     end
 
+    // products, then their pairwise sums
     always_ff @(posedge datapath_clock) begin
-      row_first[u] <= 22'(operand[0] * C0) + 22'(operand[1] * C1);
-      row_second[u] <= 22'(operand[2] * C2) + 22'(operand[3] * C3);
+      product[0] <= 22'(operand[0] * C0);
+      product[1] <= 22'(operand[1] * C1);
+      product[2] <= 22'(operand[2] * C2);
+      product[3] <= 22'(operand[3] * C3);
+    end
+
+    always_ff @(posedge datapath_clock) begin
+      row_first[u] <= product[0] + product[1];
+      row_second[u] <= product[2] + product[3];
     end
 
     assign sum = row_first[u] + row_second[u] + 22'sd4;
@@ -183,7 +194,7 @@ module dct_forward (
   logic signed [16:0] matrix [8][8];
   logic signed [16:0] column_in [8];
 
-  assign transpose_shift = row_valid[2] | (push_count >= 7'd64 && push_count < 7'd72);
+  assign transpose_shift = row_valid[3] | (push_count >= 7'd64 && push_count < 7'd72);
   assign direction = push_count[3];
 
   always_ff @(posedge clk) begin
@@ -232,26 +243,28 @@ module dct_forward (
   end
 
   // COLUMN TRANSFORM
-  logic       column_valid [3];
-  logic [5:0] column_tag [3];  // slot and column
+  logic       column_valid [4];
+  logic [5:0] column_tag [4];  // slot and column
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < 3; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         column_valid[stage] <= 1'b0;
       end
     end
     else begin
       column_valid[0] <= transpose_shift & (push_count >= 7'd8);
-      column_valid[1] <= column_valid[0];
-      column_valid[2] <= column_valid[1];
+      for (int stage = 1; stage < 4; stage++) begin
+        column_valid[stage] <= column_valid[stage - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     column_tag[0] <= push_count[5:0] - 6'd8;
-    column_tag[1] <= column_tag[0];
-    column_tag[2] <= column_tag[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      column_tag[stage] <= column_tag[stage - 1];
+    end
   end
 
   logic signed [17:0] column_even [4];
@@ -273,6 +286,7 @@ module dct_forward (
     localparam int C2 = coefficient(v, 2);
     localparam int C3 = coefficient(v, 3);
     logic signed [17:0] operand [4];
+    logic signed [27:0] product [4];
     logic signed [27:0] sum;
 
     always_comb begin
@@ -281,9 +295,17 @@ module dct_forward (
       end
     end
 
+    // products, then their pairwise sums
     always_ff @(posedge datapath_clock) begin
-      column_first[v] <= 28'(operand[0] * C0) + 28'(operand[1] * C1);
-      column_second[v] <= 28'(operand[2] * C2) + 28'(operand[3] * C3);
+      product[0] <= 28'(operand[0] * C0);
+      product[1] <= 28'(operand[1] * C1);
+      product[2] <= 28'(operand[2] * C2);
+      product[3] <= 28'(operand[3] * C3);
+    end
+
+    always_ff @(posedge datapath_clock) begin
+      column_first[v] <= product[0] + product[1];
+      column_second[v] <= product[2] + product[3];
     end
 
     assign sum = column_first[v] + column_second[v] + 28'sd1024;
@@ -305,14 +327,14 @@ module dct_forward (
   end
 
   always_ff @(posedge datapath_clock) begin
-    if (column_valid[2] && !column_tag[2][0]) begin
+    if (column_valid[3] && !column_tag[3][0]) begin
       even_column <= odd_column;
     end
   end
 
-  assign write_enable = column_valid[2] & column_tag[2][0];
-  assign write_address = {column_tag[2][5:3], column_tag[2][2:1]};
+  assign write_enable = column_valid[3] & column_tag[3][0];
+  assign write_address = {column_tag[3][5:3], column_tag[3][2:1]};
   assign write_data = {odd_column, even_column};
-  assign done = write_enable & (column_tag[2] == 6'd63);
+  assign done = write_enable & (column_tag[3] == 6'd63);
 
 endmodule

@@ -115,36 +115,32 @@ module dct_inverse #(
   end
 
   // COLUMN TRANSFORM
-  logic               column_valid [3];
-  logic [4:0]         column_tag [3];  // buffer and column
+  logic               column_valid [5];
+  logic [4:0]         column_tag [5];  // buffer and column
   logic [127:0]       column_word;
   logic signed [15:0] column_in [8];
 
   assign column_word = second_valid ? read_data[255:128] : read_data[127:0];
 
-  always_comb begin
-    for (int v = 0; v < 8; v++) begin
-      column_in[v] = column_word[16*v +: 16];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < 3; stage++) begin
+      for (int stage = 0; stage < 5; stage++) begin
         column_valid[stage] <= 1'b0;
       end
     end
     else begin
       column_valid[0] <= return_valid[2] | second_valid;
-      column_valid[1] <= column_valid[0];
-      column_valid[2] <= column_valid[1];
+      for (int stage = 1; stage < 5; stage++) begin
+        column_valid[stage] <= column_valid[stage - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     column_tag[0] <= second_valid ? {second_tag, 1'b1} : {return_tag[2], 1'b0};
-    column_tag[1] <= column_tag[0];
-    column_tag[2] <= column_tag[1];
+    for (int stage = 1; stage < 5; stage++) begin
+      column_tag[stage] <= column_tag[stage - 1];
+    end
   end
 
   logic column_clock;
@@ -155,6 +151,13 @@ module dct_inverse #(
     .test_enable (scan_en),
     .gated_clk   (column_clock)
   );
+
+  // The column select gets its own stage ahead of the multipliers.
+  always_ff @(posedge column_clock) begin
+    for (int v = 0; v < 8; v++) begin
+      column_in[v] <= column_word[16*v +: 16];
+    end
+  end
 
   logic signed [26:0] column_even_first [4];
   logic signed [26:0] column_even_second [4];
@@ -173,14 +176,27 @@ module dct_inverse #(
     localparam int O3 = coefficient(3, i);
     localparam int O5 = coefficient(5, i);
     localparam int O7 = coefficient(7, i);
+    logic signed [26:0] product [8];
     logic signed [26:0] sum;
     logic signed [26:0] difference;
 
+    // products, then their pairwise sums
     always_ff @(posedge column_clock) begin
-      column_even_first[i] <= 27'(column_in[0] * E0) + 27'(column_in[2] * E2);
-      column_even_second[i] <= 27'(column_in[4] * E4) + 27'(column_in[6] * E6);
-      column_odd_first[i] <= 27'(column_in[1] * O1) + 27'(column_in[3] * O3);
-      column_odd_second[i] <= 27'(column_in[5] * O5) + 27'(column_in[7] * O7);
+      product[0] <= 27'(column_in[0] * E0);
+      product[1] <= 27'(column_in[1] * O1);
+      product[2] <= 27'(column_in[2] * E2);
+      product[3] <= 27'(column_in[3] * O3);
+      product[4] <= 27'(column_in[4] * E4);
+      product[5] <= 27'(column_in[5] * O5);
+      product[6] <= 27'(column_in[6] * E6);
+      product[7] <= 27'(column_in[7] * O7);
+    end
+
+    always_ff @(posedge column_clock) begin
+      column_even_first[i] <= product[0] + product[2];
+      column_even_second[i] <= product[4] + product[6];
+      column_odd_first[i] <= product[1] + product[3];
+      column_odd_second[i] <= product[5] + product[7];
     end
 
     always_ff @(posedge column_clock) begin
@@ -212,7 +228,7 @@ module dct_inverse #(
     for (int x = 0; x < 3; x++) begin
       if (column_write[x]) begin
         for (int i = 0; i < 8; i++) begin
-          matrix[x][i][column_tag[2][2:0]] <= column_result[i];
+          matrix[x][i][column_tag[4][2:0]] <= column_result[i];
         end
       end
       else if (row_shift[x]) begin
@@ -226,7 +242,7 @@ module dct_inverse #(
   end
 
   for (genvar x = 0; x < 3; x++) begin : g_buffer
-    assign column_write[x] = column_valid[2] & (column_tag[2][4:3] == 2'(x));
+    assign column_write[x] = column_valid[4] & (column_tag[4][4:3] == 2'(x));
 
     always_ff @(posedge clk) begin
       if (reset || start) begin
@@ -255,8 +271,8 @@ module dct_inverse #(
   // ROW SIDE
   // Every row register moves only when the estimate register can take a new row,
   // so back-pressure stops the row transform without losing data.
-  logic       row_valid [2];
-  logic [5:0] row_tag [2];  // slot and row
+  logic       row_valid [5];
+  logic [5:0] row_tag [5];  // slot and row
 
   assign advance = ~estimate_valid | (estimate_ready & ((LANES == 8) | half));
   assign row_issue = advance & running & (row_slot < 4'd8) & buffer_full[row_buffer];
@@ -282,24 +298,21 @@ module dct_inverse #(
 
   logic signed [17:0] row_in [8];
 
-  always_comb begin
-    for (int u = 0; u < 8; u++) begin
-      row_in[u] = matrix[row_buffer][0][u];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      row_valid[0] <= 1'b0;
-      row_valid[1] <= 1'b0;
+      for (int stage = 0; stage < 5; stage++) begin
+        row_valid[stage] <= 1'b0;
+      end
       estimate_valid <= 1'b0;
       half <= 1'b0;
     end
     else begin
       if (advance) begin
         row_valid[0] <= row_issue;
-        row_valid[1] <= row_valid[0];
-        estimate_valid <= row_valid[1];
+        for (int stage = 1; stage < 5; stage++) begin
+          row_valid[stage] <= row_valid[stage - 1];
+        end
+        estimate_valid <= row_valid[4];
         half <= 1'b0;
       end
       else if (estimate_valid && estimate_ready) begin
@@ -310,15 +323,18 @@ module dct_inverse #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      row_tag[0] <= 6'd0;
-      row_tag[1] <= 6'd0;
+      for (int stage = 0; stage < 5; stage++) begin
+        row_tag[stage] <= 6'd0;
+      end
       estimate_slot <= 3'd0;
       estimate_row <= 3'd0;
     end
     else if (advance) begin
       row_tag[0] <= {row_slot[2:0], row_index};
-      row_tag[1] <= row_tag[0];
-      {estimate_slot, estimate_row} <= row_tag[1];
+      for (int stage = 1; stage < 5; stage++) begin
+        row_tag[stage] <= row_tag[stage - 1];
+      end
+      {estimate_slot, estimate_row} <= row_tag[4];
     end
   end
 
@@ -331,17 +347,25 @@ module dct_inverse #(
     .gated_clk   (row_clock)
   );
 
+  // The buffer select gets its own stage ahead of the multipliers.
+  always_ff @(posedge row_clock) begin
+    if (advance) begin
+      for (int u = 0; u < 8; u++) begin
+        row_in[u] <= matrix[row_buffer][0][u];
+      end
+    end
+  end
+
   logic signed [28:0] row_even_first [4];
   logic signed [28:0] row_even_second [4];
   logic signed [28:0] row_odd_first [4];
   logic signed [28:0] row_odd_second [4];
   logic signed [28:0] row_even [4];
   logic signed [28:0] row_odd [4];
+  logic signed [19:0] row_result [8];
   logic [9:0]         estimate [8];
 
-  function automatic logic [9:0] clamp(input logic signed [28:0] value);
-    logic signed [19:0] shifted;
-    shifted = value[28:9];
+  function automatic logic [9:0] clamp(input logic signed [19:0] shifted);
     if (shifted < 20'sd0) begin
       return 10'd0;
     end
@@ -362,15 +386,30 @@ module dct_inverse #(
     localparam int O3 = coefficient(3, j);
     localparam int O5 = coefficient(5, j);
     localparam int O7 = coefficient(7, j);
+    logic signed [28:0] product [8];
     logic signed [28:0] sum;
     logic signed [28:0] difference;
 
+    // products, then their pairwise sums
     always_ff @(posedge row_clock) begin
       if (advance) begin
-        row_even_first[j] <= 29'(row_in[0] * E0) + 29'(row_in[2] * E2);
-        row_even_second[j] <= 29'(row_in[4] * E4) + 29'(row_in[6] * E6);
-        row_odd_first[j] <= 29'(row_in[1] * O1) + 29'(row_in[3] * O3);
-        row_odd_second[j] <= 29'(row_in[5] * O5) + 29'(row_in[7] * O7);
+        product[0] <= 29'(row_in[0] * E0);
+        product[1] <= 29'(row_in[1] * O1);
+        product[2] <= 29'(row_in[2] * E2);
+        product[3] <= 29'(row_in[3] * O3);
+        product[4] <= 29'(row_in[4] * E4);
+        product[5] <= 29'(row_in[5] * O5);
+        product[6] <= 29'(row_in[6] * E6);
+        product[7] <= 29'(row_in[7] * O7);
+      end
+    end
+
+    always_ff @(posedge row_clock) begin
+      if (advance) begin
+        row_even_first[j] <= product[0] + product[2];
+        row_even_second[j] <= product[4] + product[6];
+        row_odd_first[j] <= product[1] + product[3];
+        row_odd_second[j] <= product[5] + product[7];
       end
     end
 
@@ -386,8 +425,15 @@ module dct_inverse #(
 
     always_ff @(posedge row_clock) begin
       if (advance) begin
-        estimate[j] <= clamp(sum);
-        estimate[7 - j] <= clamp(difference);
+        row_result[j] <= sum[28:9];
+        row_result[7 - j] <= difference[28:9];
+      end
+    end
+
+    always_ff @(posedge row_clock) begin
+      if (advance) begin
+        estimate[j] <= clamp(row_result[j]);
+        estimate[7 - j] <= clamp(row_result[7 - j]);
       end
     end
   end

@@ -17,22 +17,22 @@ module distance_engine (
 
   // STAGE CONTROL
   // valid, last beat, buffer and patch travel beside the data
-  logic       tag_valid [6];
-  logic       tag_last [6];
-  logic       tag_buffer [6];
-  logic [3:0] tag_patch [6];
+  logic       tag_valid [8];
+  logic       tag_last [8];
+  logic       tag_buffer [8];
+  logic [3:0] tag_patch [8];
   logic       active;
   logic       data_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < 6; stage++) begin
+      for (int stage = 0; stage < 8; stage++) begin
         tag_valid[stage] <= 1'b0;
       end
     end
     else begin
       tag_valid[0] <= beat_valid;
-      for (int stage = 1; stage < 6; stage++) begin
+      for (int stage = 1; stage < 8; stage++) begin
         tag_valid[stage] <= tag_valid[stage - 1];
       end
     end
@@ -42,14 +42,14 @@ module distance_engine (
     tag_last[0] <= beat_last;
     tag_buffer[0] <= beat_buffer;
     tag_patch[0] <= beat_patch;
-    for (int stage = 1; stage < 6; stage++) begin
+    for (int stage = 1; stage < 8; stage++) begin
       tag_last[stage] <= tag_last[stage - 1];
       tag_buffer[stage] <= tag_buffer[stage - 1];
       tag_patch[stage] <= tag_patch[stage - 1];
     end
   end
 
-  assign active = beat_valid | tag_valid[0] | tag_valid[1] | tag_valid[2] | tag_valid[3] | reset;
+  assign active = beat_valid | tag_valid[0] | tag_valid[1] | tag_valid[2] | tag_valid[3] | tag_valid[4] | tag_valid[5] | reset;
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -94,17 +94,32 @@ module distance_engine (
   end
 
   // ADDER TREE
+  // One two-input add per level keeps each stage within the clock.
+  logic [20:0] pair_sum [8];
   logic [21:0] quarter_sum [4];
+  logic [22:0] half_sum [2];
   logic [23:0] beat_sum;
 
   always_ff @(posedge data_clock) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      quarter_sum[quarter] <= 22'(square[4*quarter]) + 22'(square[4*quarter+1]) + 22'(square[4*quarter+2]) + 22'(square[4*quarter+3]);
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_sum[pair] <= 21'(square[2*pair]) + 21'(square[2*pair+1]);
     end
   end
 
   always_ff @(posedge data_clock) begin
-    beat_sum <= 24'(quarter_sum[0]) + 24'(quarter_sum[1]) + 24'(quarter_sum[2]) + 24'(quarter_sum[3]);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      quarter_sum[quarter] <= 22'(pair_sum[2*quarter]) + 22'(pair_sum[2*quarter+1]);
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    for (int half = 0; half < 2; half++) begin
+      half_sum[half] <= 23'(quarter_sum[2*half]) + 23'(quarter_sum[2*half+1]);
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    beat_sum <= 24'(half_sum[0]) + 24'(half_sum[1]);
   end
 
   // PATCH ACCUMULATOR
@@ -117,9 +132,9 @@ module distance_engine (
       first_beat <= 1'b1;
       accumulator <= 26'd0;
     end
-    else if (tag_valid[4]) begin
+    else if (tag_valid[6]) begin
       accumulator <= (first_beat ? 26'd0 : accumulator) + 26'(beat_sum);
-      first_beat <= tag_last[4];
+      first_beat <= tag_last[6];
     end
   end
 
@@ -128,12 +143,12 @@ module distance_engine (
       distance_valid <= 1'b0;
     end
     else begin
-      distance_valid <= tag_valid[4] & tag_last[4];
+      distance_valid <= tag_valid[6] & tag_last[6];
     end
   end
 
   assign distance = accumulator;
-  assign distance_patch = tag_patch[5];
-  assign distance_buffer = tag_buffer[5];
+  assign distance_patch = tag_patch[7];
+  assign distance_buffer = tag_buffer[7];
 
 endmodule

@@ -17,7 +17,7 @@ module stack_threshold (
   output logic         done
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 8;
   localparam int SHIFTS = 8 + DEPTH;
 
   logic running;
@@ -325,9 +325,10 @@ module stack_threshold (
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
     logic signed [15:0] h [8];
 
-    always_comb begin
+    // The block select gets its own stage ahead of the adders.
+    always_ff @(posedge haar_clock) begin
       for (int s = 0; s < 8; s++) begin
-        h[s] = block[input_block][s][16*unit +: 16];
+        h[s] <= block[input_block][s][16*unit +: 16];
       end
     end
 
@@ -358,7 +359,7 @@ module stack_threshold (
     logic signed [18:0] second_d3;
     logic signed [16:0] second_d1 [4];
     logic signed [17:0] second_d2 [2];
-    logic [2:0]         second_count;
+    logic [5:0]         second_keep;
     logic               keep_d1 [4];
     logic               keep_d2 [2];
 
@@ -380,14 +381,38 @@ module stack_threshold (
       for (int k = 0; k < 2; k++) begin
         second_d2[k] <= keep_d2[k] ? first_d2[k] : 18'sd0;
       end
-      second_count <= 3'(keep_d1[0]) + 3'(keep_d1[1]) + 3'(keep_d1[2]) + 3'(keep_d1[3]) + 3'(keep_d2[0]) + 3'(keep_d2[1]);
+      second_keep <= {keep_d2[1], keep_d2[0], keep_d1[3], keep_d1[2], keep_d1[1], keep_d1[0]};
     end
 
-    // threshold of c and d3, inverse level three
+    // threshold of c and d3
     logic               keep_c;
     logic               keep_d3;
     logic signed [18:0] kept_c;
     logic signed [18:0] kept_d3;
+    logic signed [16:0] kept_d1 [4];
+    logic signed [17:0] kept_d2 [2];
+    logic [2:0]         kept_count;
+    logic               kept_flag_c;
+    logic               kept_flag_d3;
+
+    assign keep_c = (20'(second_c) >= threshold_third) | (20'(second_c) <= negative_third);
+    assign keep_d3 = (20'(second_d3) >= threshold_third) | (20'(second_d3) <= negative_third);
+
+    always_ff @(posedge haar_clock) begin
+      kept_c <= keep_c ? second_c : 19'sd0;
+      kept_d3 <= keep_d3 ? second_d3 : 19'sd0;
+      for (int k = 0; k < 4; k++) begin
+        kept_d1[k] <= second_d1[k];
+      end
+      for (int k = 0; k < 2; k++) begin
+        kept_d2[k] <= second_d2[k];
+      end
+      kept_count <= 3'(second_keep[0]) + 3'(second_keep[1]) + 3'(second_keep[2]) + 3'(second_keep[3]) + 3'(second_keep[4]) + 3'(second_keep[5]);
+      kept_flag_c <= keep_c;
+      kept_flag_d3 <= keep_d3;
+    end
+
+    // inverse level three
     logic signed [19:0] third_sum;
     logic signed [19:0] third_difference;
     logic signed [18:0] third_b [2];
@@ -395,10 +420,6 @@ module stack_threshold (
     logic signed [17:0] third_d2 [2];
     logic [3:0]         third_count;
 
-    assign keep_c = (20'(second_c) >= threshold_third) | (20'(second_c) <= negative_third);
-    assign keep_d3 = (20'(second_d3) >= threshold_third) | (20'(second_d3) <= negative_third);
-    assign kept_c = keep_c ? second_c : 19'sd0;
-    assign kept_d3 = keep_d3 ? second_d3 : 19'sd0;
     assign third_sum = 20'(kept_c) + 20'(kept_d3);
     assign third_difference = 20'(kept_c) - 20'(kept_d3);
 
@@ -406,12 +427,12 @@ module stack_threshold (
       third_b[0] <= third_sum[19:1];
       third_b[1] <= third_difference[19:1];
       for (int k = 0; k < 4; k++) begin
-        third_d1[k] <= second_d1[k];
+        third_d1[k] <= kept_d1[k];
       end
       for (int k = 0; k < 2; k++) begin
-        third_d2[k] <= second_d2[k];
+        third_d2[k] <= kept_d2[k];
       end
-      third_count <= 4'(second_count) + 4'(keep_c) + 4'(keep_d3);
+      third_count <= 4'(kept_count) + 4'(kept_flag_c) + 4'(kept_flag_d3);
     end
 
     // inverse level two
@@ -443,13 +464,17 @@ module stack_threshold (
     logic signed [18:0] half_sum [4];
     logic signed [18:0] half_difference [4];
 
-
     always_comb begin
       for (int k = 0; k < 4; k++) begin
         level_one_sum[k] = 20'(fourth_a[k]) + 20'(fourth_d1[k]);
         level_one_difference[k] = 20'(fourth_a[k]) - 20'(fourth_d1[k]);
-        half_sum[k] = level_one_sum[k][19:1];
-        half_difference[k] = level_one_difference[k][19:1];
+      end
+    end
+
+    always_ff @(posedge haar_clock) begin
+      for (int k = 0; k < 4; k++) begin
+        half_sum[k] <= level_one_sum[k][19:1];
+        half_difference[k] <= level_one_difference[k][19:1];
       end
     end
 
@@ -468,7 +493,7 @@ module stack_threshold (
     if (reset || start) begin
       survivors <= 10'd0;
     end
-    else if (stage_valid[2]) begin
+    else if (stage_valid[4]) begin
       survivors <= survivors + 10'(unit_count[0]) + 10'(unit_count[1]);
     end
   end
