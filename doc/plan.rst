@@ -344,3 +344,95 @@ gate. The input registers, skid buffers, ``patch_ready`` and the pixel output ar
 
 Modes are ``func`` and ``shift``. Every flop is a scan flop (SDFH, whose output is QN). There are
 16 chains, 15 on ``clk`` and one on ``pclk``, and none ends on a synchronizer's first stage.
+
+Sizes and floorplan
+-------------------
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis was run at both values of LANES. The two counts are almost equal, because
+LANES 4 reuses the LANES 8 transform engines and only splits each estimate row into two beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LANES 8
+     - LANES 4
+   * - Generic cells, first RTL (Yosys ``synth -flatten``)
+     - 129,900
+     - 129,800
+   * - Flops, first RTL
+     - 26,100
+     - 26,000
+   * - ASAP7 cells after timing pipelining (run r02)
+     - 171,224
+     - not synthesized
+   * - Placed instances (run r02)
+     - 173,936
+     - not placed
+
+Neither value comes near the planned 50,000 instances, and LANES 4 misses the group budget
+(146 cycles a group). We keep LANES 8. The synthesized netlist is over the specification's
+ceiling: 158,920 cells without buffers and ties, against 150,000.
+
+Outline
+~~~~~~~
+
+The outline is sized from the synthesized cell area, the area that scan adds, and a growth
+allowance of 20% from the scan netlist to routing, at 50% utilization with the macros:
+
+- cells 24,180 um2, scan 2,403 um2, macros 14,651 um2 (run r02)
+- core area ``((24,180 + 2,403) x 1.2 + 14,651) / 0.5`` = 93,100 um2
+- die 249.264 x 375.840 um (1.508:1), rounded to the placement grid
+
+The growth allowance is an estimate until the first routed run measures it. The outline and
+the feed points are fixed at RTL freeze.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - patch bus
+     - 187
+     - M6, between the straps
+   * - East
+     - pixel bus and APB, with ``pclk`` and ``presetn``
+     - 129
+     - M4
+   * - South
+     - scan
+     - 34
+     - M5
+   * - North
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers, less the 28 ps setup uncertainty:
+
+- patch bus: 943 - 613 - 28 = 302 ps from the pin to the first flop, including setup and
+  derate, so the input flops sit next to the west edge
+- pixel bus: 943 - 424 - 28 = 491 ps each way
+- APB: 10,000 - 4,500 - 28 = 5,472 ps each way
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails, M5 vertical straps over the macros' M4 pins, M6 horizontal and M7 vertical
+straps. The M7 straps of each net pass through its feed points on an 8 um pitch a net, the only
+uniform pitch that meets both lattices. On the first floorplan the straps use 22.0% of the M6
+tracks and 17.1% of the M7 tracks. A strap-level estimate of the point-fed mesh gives 8 to
+14 mV of drop at about 120 mW, against 17.5 mV allowed (2.5% of 0.7 V). This is an estimate:
+sign-off's ``ir`` check has not been run.

@@ -14,7 +14,8 @@ report_corners "after repair_design"
 
 # TIMING REPAIR
 # Setup is repaired at both corners together. Hold waits for the clock tree.
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Limited passes keep the stage near 20 minutes at 170,000 cells; the rest waits for the tree.
+repair_timing -setup -repair_tns 30 -max_passes 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,36 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - SS WNS (ps)
+     - SS TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+   * - r01
+     - 9b55f50
+     - global placement
+     - -567
+     - -270
+     - -14.0 (FF, ideal clocks)
+     - not routed
+     - not run
+     - 21,404 (synthesis)
+   * - r02
+     - d542f0b
+     - placement
+     - -144
+     - -123
+     - -13.7 (FF, ideal clocks)
+     - not routed
+     - not run
+     - 27,175 (placed, without taps and macros)
+
+Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``. The placed picture of r02 is
+``r02_placed.png``.
