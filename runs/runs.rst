@@ -31,6 +31,15 @@ Runs
      - not routed
      - not run
      - 27,175 (placed, without taps and macros)
+   * - r03
+     - d542f0b
+     - placement (scan chains as columns)
+     - -131
+     - -131
+     - -14.2 (FF, ideal clocks)
+     - not routed
+     - not run
+     - 27,160 (placed, without taps and macros)
 
-Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``. The placed picture of r02 is
+Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``. The placed picture of r02 is
 ``r02_placed.png``.

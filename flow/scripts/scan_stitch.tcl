@@ -81,7 +81,34 @@ proc split_chains {insts count apb_flops} {
   return $chains
 }
 
-set chains [split_chains [serpentine $core_list] $apb_chain $apb_flops]
+# Core chains run as columns, up the west half and down the east half, so that each starts
+# and ends near the south edge, where its scan_in and scan_out pins are.
+proc column_order {insts count} {
+  set by_x {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend by_x [list $x $y $inst]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+  set total [llength $by_x]
+  set ordered {}
+  set start 0
+  for {set column 0} {$column < $count} {incr column} {
+    set end [expr {($column + 1) * $total / $count - 1}]
+    set members [lrange $by_x $start $end]
+    set half [expr {[llength $members] / 2}]
+    foreach entry [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]] {
+      lappend ordered [lindex $entry 2]
+    }
+    foreach entry [lsort -integer -decreasing -index 1 [lrange $members $half end]] {
+      lappend ordered [lindex $entry 2]
+    }
+    set start [expr {$end + 1}]
+  }
+  return $ordered
+}
+
+set chains [split_chains [column_order $core_list $apb_chain] $apb_chain $apb_flops]
 lappend chains [serpentine $apb_list]
 
 proc port_net {name} {

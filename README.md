@@ -15,12 +15,12 @@ clock tree and the full sign-off run are still to come.
 
 ## Targets and measured results
 
-Figures come from run r02 (RTL commit d542f0b, flow of the commit that records it) and from
+Figures come from runs r02 and r03 (RTL commit d542f0b, flow of the commits that record them) and from
 the bench under sign-off on the same RTL. Nothing here is from a routed design.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | placed WNS -144 ps, TNS -123 ns | r02, placement |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | placed WNS -131 ps, TNS -131 ns (FF setup clean) | r03, placement |
 | Group interval (`bench_group_cycles`) | at most 128 cycles | 108 | bench `workload` |
 | Frame change beyond eight groups | at most 2,000 cycles | 1,506 | bench `workload` |
 | Hold at SS and FF | >= 0 with 8 ps uncertainty | not judged (no clock tree) | |
@@ -69,8 +69,6 @@ Open:
   frame whose first group is not at the top) can make the block send wrong rows or stall.
 - The four-state run reads the kit's fakeram_256x128 model through a filter that drops one
   specify line that Icarus cannot parse.
-- The functional-mode budget of `scan_out[14]` fails at placement, because the chains are cut
-  from one serpentine over the die (run r02).
 
 ## Running
 
