@@ -163,20 +163,20 @@ module bank_controller #(
   end
 
   // LOOP PIPELINE
-  // The estimates are weighted between issue and the add, off the loop.
+  // No read is issued in the cycle after an issue, so the stage 1 registers still
+  // hold an operation while it is in stage 2, and stage 3 loads from them. Two
+  // multipliers weight the estimates off the loop, lanes 0 and 1 in stage 1 and
+  // lanes 2 and 3 in stage 2.
   logic        stage1_retire;
   logic [7:0]  stage1_address;
   logic [3:0]  stage1_mask;
   logic [39:0] stage1_pixels;
   logic [7:0]  stage1_weight;
-  logic        stage2_retire;
-  logic [7:0]  stage2_address;
-  logic [3:0]  stage2_mask;
-  logic [67:0] stage2_products;
-  logic [7:0]  stage2_weight;
   logic        stage3_retire;
   logic [7:0]  stage3_address;
   logic [3:0]  stage3_mask;
+  logic [33:0] stage3_low_products;
+  logic [33:0] stage3_high_products;
   logic [67:0] stage3_products;
   logic [7:0]  stage3_weight;
   logic        stage3_bypass;
@@ -202,7 +202,7 @@ module bank_controller #(
 
   // STAGE REGISTERS
   logic stage1_clock;
-  logic stage2_clock;
+  logic low_clock;
   logic stage3_clock;
 
   clock_gate u_stage1_gate (
@@ -212,11 +212,11 @@ module bank_controller #(
     .gated_clk   (stage1_clock)
   );
 
-  clock_gate u_stage2_gate (
+  clock_gate u_low_gate (
     .clk         (clk),
     .enable      (stage1_valid | reset),
     .test_enable (scan_en),
-    .gated_clk   (stage2_clock)
+    .gated_clk   (low_clock)
   );
 
   clock_gate u_stage3_gate (
@@ -234,26 +234,34 @@ module bank_controller #(
     stage1_weight <= head_weight;
   end
 
-  always_ff @(posedge stage2_clock) begin
-    stage2_retire <= stage1_retire;
-    stage2_address <= stage1_address;
-    stage2_mask <= stage1_mask;
-    stage2_weight <= stage1_weight;
-    for (int pixel = 0; pixel < 4; pixel++) begin
-      stage2_products[17*pixel +: 17] <= 17'(stage1_pixels[10*pixel +: 10] * stage1_weight);
+  logic [33:0] lane_products;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [9:0] pixel;
+      pixel = stage2_valid ? stage1_pixels[10*(lane + 2) +: 10] : stage1_pixels[10*lane +: 10];
+      lane_products[17*lane +: 17] = 17'(pixel * stage1_weight);
     end
+  end
+
+  // The operation in stage 3 during stage 1's cycle is done with its products by
+  // the end of that cycle, so lanes 0 and 1 load stage 3 directly.
+  always_ff @(posedge low_clock) begin
+    stage3_low_products <= lane_products;
   end
 
   // The read of this operation misses the write-back of the operation issued
   // two cycles earlier. The wrapper's write data register holds that result.
   always_ff @(posedge stage3_clock) begin
-    stage3_retire <= stage2_retire;
-    stage3_address <= stage2_address;
-    stage3_mask <= stage2_mask;
-    stage3_products <= stage2_products;
-    stage3_weight <= stage2_weight;
-    stage3_bypass <= last_valid & (last_address == stage2_address);
+    stage3_retire <= stage1_retire;
+    stage3_address <= stage1_address;
+    stage3_mask <= stage1_mask;
+    stage3_weight <= stage1_weight;
+    stage3_high_products <= lane_products;
+    stage3_bypass <= last_valid & (last_address == stage1_address);
   end
+
+  assign stage3_products = {stage3_high_products, stage3_low_products};
 
   // ADD AND BYPASS SELECT
   logic [127:0] base_word;

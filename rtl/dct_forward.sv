@@ -20,22 +20,6 @@ module dct_forward (
   output logic         done
 );
 
-  // DCT MATRIX
-  function automatic int coefficient(input int row, input int column);
-    logic [63:0] packed_row;
-    case (row)
-      0: packed_row = {8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64};
-      1: packed_row = {-8'sd89, -8'sd75, -8'sd50, -8'sd18, 8'sd18, 8'sd50, 8'sd75, 8'sd89};
-      2: packed_row = {8'sd83, 8'sd36, -8'sd36, -8'sd83, -8'sd83, -8'sd36, 8'sd36, 8'sd83};
-      3: packed_row = {-8'sd75, 8'sd18, 8'sd89, 8'sd50, -8'sd50, -8'sd89, -8'sd18, 8'sd75};
-      4: packed_row = {8'sd64, -8'sd64, -8'sd64, 8'sd64, 8'sd64, -8'sd64, -8'sd64, 8'sd64};
-      5: packed_row = {-8'sd50, 8'sd89, -8'sd18, -8'sd75, 8'sd75, 8'sd18, -8'sd89, 8'sd50};
-      6: packed_row = {8'sd36, -8'sd83, 8'sd83, -8'sd36, -8'sd36, 8'sd83, -8'sd83, 8'sd36};
-      default: packed_row = {-8'sd18, 8'sd50, -8'sd75, 8'sd89, -8'sd89, 8'sd75, -8'sd50, 8'sd18};
-    endcase
-    return int'($signed(packed_row[8*column +: 8]));
-  endfunction
-
   // SCHEDULE
   // Word w of the group is read in cycle 2w after start, its two rows enter the row
   // transform three and four cycles later, and word (slot, q) is written to the
@@ -138,8 +122,17 @@ module dct_forward (
 
   logic signed [11:0] row_even [4];
   logic signed [11:0] row_odd [4];
-  logic signed [21:0] row_first [8];
-  logic signed [21:0] row_second [8];
+  logic signed [12:0] row_even_sum [2];         // e0 + e3, e1 + e2
+  logic signed [12:0] row_even_difference [2];  // e0 - e3, e1 - e2
+  logic signed [18:0] row_times_89 [4];
+  logic signed [18:0] row_times_75 [4];
+  logic signed [18:0] row_times_50 [4];
+  logic signed [18:0] row_times_18 [4];
+  logic signed [13:0] row_flat [2];             // rows 0 and 4 over 64
+  logic signed [19:0] row_rotate [4];           // rows 2 and 6
+  logic signed [19:0] row_first [4];            // odd rows, inputs 0 and 1
+  logic signed [19:0] row_second [4];           // odd rows, inputs 2 and 3
+  logic signed [21:0] row_sum [8];
   logic signed [16:0] row_result [8];
 
   always_ff @(posedge datapath_clock) begin
@@ -149,38 +142,52 @@ module dct_forward (
     end
   end
 
-  for (genvar u = 0; u < 8; u++) begin : g_row
-    localparam int C0 = coefficient(u, 0);
-    localparam int C1 = coefficient(u, 1);
-    localparam int C2 = coefficient(u, 2);
-    localparam int C3 = coefficient(u, 3);
-    logic signed [11:0] operand [4];
-    logic signed [21:0] product [4];
-    logic signed [21:0] sum;
-
-    always_comb begin
-      for (int j = 0; j < 4; j++) begin
-        operand[j] = (u % 2 == 0) ? row_even[j] : row_odd[j];
-      end
+  // even butterfly and odd products
+  always_ff @(posedge datapath_clock) begin
+    for (int k = 0; k < 2; k++) begin
+      row_even_sum[k] <= 13'(row_even[k]) + 13'(row_even[3 - k]);
+      row_even_difference[k] <= 13'(row_even[k]) - 13'(row_even[3 - k]);
     end
-
-    // products, then their pairwise sums
-    always_ff @(posedge datapath_clock) begin
-      product[0] <= 22'(operand[0] * C0);
-      product[1] <= 22'(operand[1] * C1);
-      product[2] <= 22'(operand[2] * C2);
-      product[3] <= 22'(operand[3] * C3);
+    for (int j = 0; j < 4; j++) begin
+      row_times_89[j] <= 19'(row_odd[j] * 89);
+      row_times_75[j] <= 19'(row_odd[j] * 75);
+      row_times_50[j] <= 19'(row_odd[j] * 50);
+      row_times_18[j] <= 19'(row_odd[j] * 18);
     end
+  end
 
-    always_ff @(posedge datapath_clock) begin
-      row_first[u] <= product[0] + product[1];
-      row_second[u] <= product[2] + product[3];
-    end
+  // even products and odd pairwise sums
+  always_ff @(posedge datapath_clock) begin
+    row_flat[0] <= 14'(row_even_sum[0]) + 14'(row_even_sum[1]);
+    row_flat[1] <= 14'(row_even_sum[0]) - 14'(row_even_sum[1]);
+    row_rotate[0] <= 20'(row_even_difference[0] * 83);
+    row_rotate[1] <= 20'(row_even_difference[1] * 36);
+    row_rotate[2] <= 20'(row_even_difference[0] * 36);
+    row_rotate[3] <= 20'(row_even_difference[1] * 83);
+    row_first[0] <= row_times_89[0] + row_times_75[1];
+    row_second[0] <= row_times_50[2] + row_times_18[3];
+    row_first[1] <= row_times_75[0] - row_times_18[1];
+    row_second[1] <= row_times_89[2] + row_times_50[3];  // subtracted
+    row_first[2] <= row_times_50[0] - row_times_89[1];
+    row_second[2] <= row_times_18[2] + row_times_75[3];
+    row_first[3] <= row_times_18[0] - row_times_50[1];
+    row_second[3] <= row_times_75[2] - row_times_89[3];
+  end
 
-    assign sum = row_first[u] + row_second[u] + 22'sd4;
+  always_comb begin
+    row_sum[0] = row_flat[0] * 64 + 22'sd4;
+    row_sum[4] = row_flat[1] * 64 + 22'sd4;
+    row_sum[2] = row_rotate[0] + row_rotate[1] + 22'sd4;
+    row_sum[6] = row_rotate[2] - row_rotate[3] + 22'sd4;
+    row_sum[1] = row_first[0] + row_second[0] + 22'sd4;
+    row_sum[3] = row_first[1] - row_second[1] + 22'sd4;
+    row_sum[5] = row_first[2] + row_second[2] + 22'sd4;
+    row_sum[7] = row_first[3] + row_second[3] + 22'sd4;
+  end
 
-    always_ff @(posedge datapath_clock) begin
-      row_result[u] <= sum[19:3];
+  always_ff @(posedge datapath_clock) begin
+    for (int u = 0; u < 8; u++) begin
+      row_result[u] <= row_sum[u][19:3];
     end
   end
 
@@ -213,25 +220,24 @@ module dct_forward (
     .gated_clk   (transpose_clock)
   );
 
+  // The gate follows the shift, so the array needs no enable of its own.
   always_ff @(posedge transpose_clock) begin
-    if (transpose_shift) begin
-      if (!direction) begin
-        for (int r = 0; r < 7; r++) begin
-          for (int c = 0; c < 8; c++) begin
-            matrix[r][c] <= matrix[r + 1][c];
-          end
-        end
+    if (!direction) begin
+      for (int r = 0; r < 7; r++) begin
         for (int c = 0; c < 8; c++) begin
-          matrix[7][c] <= row_result[c];
+          matrix[r][c] <= matrix[r + 1][c];
         end
       end
-      else begin
-        for (int r = 0; r < 8; r++) begin
-          for (int c = 0; c < 7; c++) begin
-            matrix[r][c] <= matrix[r][c + 1];
-          end
-          matrix[r][7] <= row_result[r];
+      for (int c = 0; c < 8; c++) begin
+        matrix[7][c] <= row_result[c];
+      end
+    end
+    else begin
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 7; c++) begin
+          matrix[r][c] <= matrix[r][c + 1];
         end
+        matrix[r][7] <= row_result[r];
       end
     end
   end
@@ -269,8 +275,17 @@ module dct_forward (
 
   logic signed [17:0] column_even [4];
   logic signed [17:0] column_odd [4];
-  logic signed [27:0] column_first [8];
-  logic signed [27:0] column_second [8];
+  logic signed [18:0] column_even_sum [2];         // e0 + e3, e1 + e2
+  logic signed [18:0] column_even_difference [2];  // e0 - e3, e1 - e2
+  logic signed [24:0] column_times_89 [4];
+  logic signed [24:0] column_times_75 [4];
+  logic signed [24:0] column_times_50 [4];
+  logic signed [24:0] column_times_18 [4];
+  logic signed [19:0] column_flat [2];             // rows 0 and 4 over 64
+  logic signed [25:0] column_rotate [4];           // rows 2 and 6
+  logic signed [25:0] column_first [4];            // odd rows, inputs 0 and 1
+  logic signed [25:0] column_second [4];           // odd rows, inputs 2 and 3
+  logic signed [27:0] column_sum [8];
   logic signed [15:0] column_result [8];
 
   always_ff @(posedge datapath_clock) begin
@@ -280,38 +295,52 @@ module dct_forward (
     end
   end
 
-  for (genvar v = 0; v < 8; v++) begin : g_column
-    localparam int C0 = coefficient(v, 0);
-    localparam int C1 = coefficient(v, 1);
-    localparam int C2 = coefficient(v, 2);
-    localparam int C3 = coefficient(v, 3);
-    logic signed [17:0] operand [4];
-    logic signed [27:0] product [4];
-    logic signed [27:0] sum;
-
-    always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        operand[i] = (v % 2 == 0) ? column_even[i] : column_odd[i];
-      end
+  // even butterfly and odd products
+  always_ff @(posedge datapath_clock) begin
+    for (int k = 0; k < 2; k++) begin
+      column_even_sum[k] <= 19'(column_even[k]) + 19'(column_even[3 - k]);
+      column_even_difference[k] <= 19'(column_even[k]) - 19'(column_even[3 - k]);
     end
-
-    // products, then their pairwise sums
-    always_ff @(posedge datapath_clock) begin
-      product[0] <= 28'(operand[0] * C0);
-      product[1] <= 28'(operand[1] * C1);
-      product[2] <= 28'(operand[2] * C2);
-      product[3] <= 28'(operand[3] * C3);
+    for (int i = 0; i < 4; i++) begin
+      column_times_89[i] <= 25'(column_odd[i] * 89);
+      column_times_75[i] <= 25'(column_odd[i] * 75);
+      column_times_50[i] <= 25'(column_odd[i] * 50);
+      column_times_18[i] <= 25'(column_odd[i] * 18);
     end
+  end
 
-    always_ff @(posedge datapath_clock) begin
-      column_first[v] <= product[0] + product[1];
-      column_second[v] <= product[2] + product[3];
-    end
+  // even products and odd pairwise sums
+  always_ff @(posedge datapath_clock) begin
+    column_flat[0] <= 20'(column_even_sum[0]) + 20'(column_even_sum[1]);
+    column_flat[1] <= 20'(column_even_sum[0]) - 20'(column_even_sum[1]);
+    column_rotate[0] <= 26'(column_even_difference[0] * 83);
+    column_rotate[1] <= 26'(column_even_difference[1] * 36);
+    column_rotate[2] <= 26'(column_even_difference[0] * 36);
+    column_rotate[3] <= 26'(column_even_difference[1] * 83);
+    column_first[0] <= column_times_89[0] + column_times_75[1];
+    column_second[0] <= column_times_50[2] + column_times_18[3];
+    column_first[1] <= column_times_75[0] - column_times_18[1];
+    column_second[1] <= column_times_89[2] + column_times_50[3];  // subtracted
+    column_first[2] <= column_times_50[0] - column_times_89[1];
+    column_second[2] <= column_times_18[2] + column_times_75[3];
+    column_first[3] <= column_times_18[0] - column_times_50[1];
+    column_second[3] <= column_times_75[2] - column_times_89[3];
+  end
 
-    assign sum = column_first[v] + column_second[v] + 28'sd1024;
+  always_comb begin
+    column_sum[0] = column_flat[0] * 64 + 28'sd1024;
+    column_sum[4] = column_flat[1] * 64 + 28'sd1024;
+    column_sum[2] = column_rotate[0] + column_rotate[1] + 28'sd1024;
+    column_sum[6] = column_rotate[2] - column_rotate[3] + 28'sd1024;
+    column_sum[1] = column_first[0] + column_second[0] + 28'sd1024;
+    column_sum[3] = column_first[1] - column_second[1] + 28'sd1024;
+    column_sum[5] = column_first[2] + column_second[2] + 28'sd1024;
+    column_sum[7] = column_first[3] + column_second[3] + 28'sd1024;
+  end
 
-    always_ff @(posedge datapath_clock) begin
-      column_result[v] <= sum[26:11];
+  always_ff @(posedge datapath_clock) begin
+    for (int v = 0; v < 8; v++) begin
+      column_result[v] <= column_sum[v][26:11];
     end
   end
 
@@ -326,10 +355,17 @@ module dct_forward (
     end
   end
 
-  always_ff @(posedge datapath_clock) begin
-    if (column_valid[3] && !column_tag[3][0]) begin
-      even_column <= odd_column;
-    end
+  logic even_clock;
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      ((column_valid[3] & ~column_tag[3][0]) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (even_clock)
+  );
+
+  always_ff @(posedge even_clock) begin
+    even_column <= odd_column;
   end
 
   assign write_enable = column_valid[3] & column_tag[3][0];

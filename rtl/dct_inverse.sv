@@ -20,22 +20,6 @@ module dct_inverse #(
   output logic               done
 );
 
-  // DCT MATRIX
-  function automatic int coefficient(input int row, input int column);
-    logic [63:0] packed_row;
-    case (row)
-      0: packed_row = {8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64, 8'sd64};
-      1: packed_row = {-8'sd89, -8'sd75, -8'sd50, -8'sd18, 8'sd18, 8'sd50, 8'sd75, 8'sd89};
-      2: packed_row = {8'sd83, 8'sd36, -8'sd36, -8'sd83, -8'sd83, -8'sd36, 8'sd36, 8'sd83};
-      3: packed_row = {-8'sd75, 8'sd18, 8'sd89, 8'sd50, -8'sd50, -8'sd89, -8'sd18, 8'sd75};
-      4: packed_row = {8'sd64, -8'sd64, -8'sd64, 8'sd64, 8'sd64, -8'sd64, -8'sd64, 8'sd64};
-      5: packed_row = {-8'sd50, 8'sd89, -8'sd18, -8'sd75, 8'sd75, 8'sd18, -8'sd89, 8'sd50};
-      6: packed_row = {8'sd36, -8'sd83, 8'sd83, -8'sd36, -8'sd36, 8'sd83, -8'sd83, 8'sd36};
-      default: packed_row = {-8'sd18, 8'sd50, -8'sd75, 8'sd89, -8'sd89, 8'sd75, -8'sd50, 8'sd18};
-    endcase
-    return int'($signed(packed_row[8*column +: 8]));
-  endfunction
-
   logic running;
 
   always_ff @(posedge clk) begin
@@ -159,50 +143,70 @@ module dct_inverse #(
     end
   end
 
-  logic signed [26:0] column_even_first [4];
-  logic signed [26:0] column_even_second [4];
-  logic signed [26:0] column_odd_first [4];
-  logic signed [26:0] column_odd_second [4];
-  logic signed [26:0] column_even [4];
-  logic signed [26:0] column_odd [4];
+  // Even-odd decomposition: the odd inputs give the odd halves from 16 products,
+  // the even inputs the even halves from four products and a butterfly.
+  logic signed [16:0] column_flat_input [2];     // G0 + G4, G0 - G4
+  logic signed [22:0] column_times_89 [4];       // inputs 1, 3, 5, 7
+  logic signed [22:0] column_times_75 [4];
+  logic signed [22:0] column_times_50 [4];
+  logic signed [22:0] column_times_18 [4];
+  logic signed [22:0] column_times_83 [2];       // inputs 2, 6
+  logic signed [22:0] column_times_36 [2];
+  logic signed [16:0] column_flat [2];
+  logic signed [23:0] column_rotate [2];
+  logic signed [23:0] column_odd_first [4];
+  logic signed [23:0] column_odd_second [4];
+  logic signed [23:0] column_even [4];
+  logic signed [23:0] column_odd [4];
   logic signed [17:0] column_result [8];
 
+  // products
+  always_ff @(posedge column_clock) begin
+    column_flat_input[0] <= 17'(column_in[0]) + 17'(column_in[4]);
+    column_flat_input[1] <= 17'(column_in[0]) - 17'(column_in[4]);
+    for (int k = 0; k < 4; k++) begin
+      column_times_89[k] <= 23'(column_in[2*k + 1] * 89);
+      column_times_75[k] <= 23'(column_in[2*k + 1] * 75);
+      column_times_50[k] <= 23'(column_in[2*k + 1] * 50);
+      column_times_18[k] <= 23'(column_in[2*k + 1] * 18);
+    end
+    for (int k = 0; k < 2; k++) begin
+      column_times_83[k] <= 23'(column_in[4*k + 2] * 83);
+      column_times_36[k] <= 23'(column_in[4*k + 2] * 36);
+    end
+  end
+
+  // pairwise sums
+  always_ff @(posedge column_clock) begin
+    column_flat[0] <= column_flat_input[0];
+    column_flat[1] <= column_flat_input[1];
+    column_rotate[0] <= column_times_83[0] + column_times_36[1];
+    column_rotate[1] <= column_times_36[0] - column_times_83[1];
+    column_odd_first[0] <= column_times_89[0] + column_times_75[1];
+    column_odd_second[0] <= column_times_50[2] + column_times_18[3];
+    column_odd_first[1] <= column_times_75[0] - column_times_18[1];
+    column_odd_second[1] <= column_times_89[2] + column_times_50[3];  // subtracted
+    column_odd_first[2] <= column_times_50[0] - column_times_89[1];
+    column_odd_second[2] <= column_times_18[2] + column_times_75[3];
+    column_odd_first[3] <= column_times_18[0] - column_times_50[1];
+    column_odd_second[3] <= column_times_75[2] - column_times_89[3];
+  end
+
+  // even and odd halves
+  always_ff @(posedge column_clock) begin
+    column_even[0] <= column_flat[0] * 64 + column_rotate[0] + 24'sd64;
+    column_even[1] <= column_flat[1] * 64 + column_rotate[1] + 24'sd64;
+    column_even[2] <= column_flat[1] * 64 - column_rotate[1] + 24'sd64;
+    column_even[3] <= column_flat[0] * 64 - column_rotate[0] + 24'sd64;
+    column_odd[0] <= column_odd_first[0] + column_odd_second[0];
+    column_odd[1] <= column_odd_first[1] - column_odd_second[1];
+    column_odd[2] <= column_odd_first[2] + column_odd_second[2];
+    column_odd[3] <= column_odd_first[3] + column_odd_second[3];
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_column
-    localparam int E0 = coefficient(0, i);
-    localparam int E2 = coefficient(2, i);
-    localparam int E4 = coefficient(4, i);
-    localparam int E6 = coefficient(6, i);
-    localparam int O1 = coefficient(1, i);
-    localparam int O3 = coefficient(3, i);
-    localparam int O5 = coefficient(5, i);
-    localparam int O7 = coefficient(7, i);
-    logic signed [26:0] product [8];
     logic signed [26:0] sum;
     logic signed [26:0] difference;
-
-    // products, then their pairwise sums
-    always_ff @(posedge column_clock) begin
-      product[0] <= 27'(column_in[0] * E0);
-      product[1] <= 27'(column_in[1] * O1);
-      product[2] <= 27'(column_in[2] * E2);
-      product[3] <= 27'(column_in[3] * O3);
-      product[4] <= 27'(column_in[4] * E4);
-      product[5] <= 27'(column_in[5] * O5);
-      product[6] <= 27'(column_in[6] * E6);
-      product[7] <= 27'(column_in[7] * O7);
-    end
-
-    always_ff @(posedge column_clock) begin
-      column_even_first[i] <= product[0] + product[2];
-      column_even_second[i] <= product[4] + product[6];
-      column_odd_first[i] <= product[1] + product[3];
-      column_odd_second[i] <= product[5] + product[7];
-    end
-
-    always_ff @(posedge column_clock) begin
-      column_even[i] <= column_even_first[i] + column_even_second[i] + 27'sd64;
-      column_odd[i] <= column_odd_first[i] + column_odd_second[i];
-    end
 
     assign sum = column_even[i] + column_odd[i];
     assign difference = column_even[i] - column_odd[i];
@@ -214,29 +218,32 @@ module dct_inverse #(
   end
 
   // TRANSPOSE BUFFERS
+  // Every column of every buffer has its own gate, so that a column write or a row
+  // shift loads it without an enable. The last row takes the column input on a
+  // shift, because a shifted buffer is rewritten before it is read again.
   logic signed [17:0] matrix [3][8][8];
-  logic               matrix_clock;
 
-  clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (column_write[0] | column_write[1] | column_write[2] | row_shift[0] | row_shift[1] | row_shift[2] | reset),
-    .test_enable (scan_en),
-    .gated_clk   (matrix_clock)
-  );
+  for (genvar x = 0; x < 3; x++) begin : g_matrix
+    for (genvar c = 0; c < 8; c++) begin : g_matrix_column
+      logic               buffer_clock;
+      logic signed [17:0] stored [8];
 
-  always_ff @(posedge matrix_clock) begin
-    for (int x = 0; x < 3; x++) begin
-      if (column_write[x]) begin
-        for (int i = 0; i < 8; i++) begin
-          matrix[x][i][column_tag[4][2:0]] <= column_result[i];
-        end
-      end
-      else if (row_shift[x]) begin
+      clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      ((column_write[x] & (column_tag[4][2:0] == 3'(c))) | row_shift[x] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clock)
+      );
+
+      always_ff @(posedge buffer_clock) begin
         for (int i = 0; i < 7; i++) begin
-          for (int j = 0; j < 8; j++) begin
-            matrix[x][i][j] <= matrix[x][i + 1][j];
-          end
+          stored[i] <= column_write[x] ? column_result[i] : stored[i + 1];
         end
+        stored[7] <= column_result[7];
+      end
+
+      for (genvar i = 0; i < 8; i++) begin : g_stored
+        assign matrix[x][i][c] = stored[i];
       end
     end
   end
@@ -338,6 +345,7 @@ module dct_inverse #(
     end
   end
 
+  // The gate follows advance, so the row registers need no enable of their own.
   logic row_clock;
 
   clock_gate u_row_gate (
@@ -349,19 +357,24 @@ module dct_inverse #(
 
   // The buffer select gets its own stage ahead of the multipliers.
   always_ff @(posedge row_clock) begin
-    if (advance) begin
-      for (int u = 0; u < 8; u++) begin
-        row_in[u] <= matrix[row_buffer][0][u];
-      end
+    for (int u = 0; u < 8; u++) begin
+      row_in[u] <= matrix[row_buffer][0][u];
     end
   end
 
-  logic signed [28:0] row_even_first [4];
-  logic signed [28:0] row_even_second [4];
-  logic signed [28:0] row_odd_first [4];
-  logic signed [28:0] row_odd_second [4];
-  logic signed [28:0] row_even [4];
-  logic signed [28:0] row_odd [4];
+  logic signed [18:0] row_flat_input [2];     // Q0 + Q4, Q0 - Q4
+  logic signed [24:0] row_times_89 [4];       // inputs 1, 3, 5, 7
+  logic signed [24:0] row_times_75 [4];
+  logic signed [24:0] row_times_50 [4];
+  logic signed [24:0] row_times_18 [4];
+  logic signed [24:0] row_times_83 [2];       // inputs 2, 6
+  logic signed [24:0] row_times_36 [2];
+  logic signed [18:0] row_flat [2];
+  logic signed [25:0] row_rotate [2];
+  logic signed [25:0] row_odd_first [4];
+  logic signed [25:0] row_odd_second [4];
+  logic signed [25:0] row_even [4];
+  logic signed [25:0] row_odd [4];
   logic signed [19:0] row_result [8];
   logic [9:0]         estimate [8];
 
@@ -377,64 +390,65 @@ module dct_inverse #(
     end
   endfunction
 
+  // products
+  always_ff @(posedge row_clock) begin
+    row_flat_input[0] <= 19'(row_in[0]) + 19'(row_in[4]);
+    row_flat_input[1] <= 19'(row_in[0]) - 19'(row_in[4]);
+    for (int k = 0; k < 4; k++) begin
+      row_times_89[k] <= 25'(row_in[2*k + 1] * 89);
+      row_times_75[k] <= 25'(row_in[2*k + 1] * 75);
+      row_times_50[k] <= 25'(row_in[2*k + 1] * 50);
+      row_times_18[k] <= 25'(row_in[2*k + 1] * 18);
+    end
+    for (int k = 0; k < 2; k++) begin
+      row_times_83[k] <= 25'(row_in[4*k + 2] * 83);
+      row_times_36[k] <= 25'(row_in[4*k + 2] * 36);
+    end
+  end
+
+  // pairwise sums
+  always_ff @(posedge row_clock) begin
+    row_flat[0] <= row_flat_input[0];
+    row_flat[1] <= row_flat_input[1];
+    row_rotate[0] <= row_times_83[0] + row_times_36[1];
+    row_rotate[1] <= row_times_36[0] - row_times_83[1];
+    row_odd_first[0] <= row_times_89[0] + row_times_75[1];
+    row_odd_second[0] <= row_times_50[2] + row_times_18[3];
+    row_odd_first[1] <= row_times_75[0] - row_times_18[1];
+    row_odd_second[1] <= row_times_89[2] + row_times_50[3];  // subtracted
+    row_odd_first[2] <= row_times_50[0] - row_times_89[1];
+    row_odd_second[2] <= row_times_18[2] + row_times_75[3];
+    row_odd_first[3] <= row_times_18[0] - row_times_50[1];
+    row_odd_second[3] <= row_times_75[2] - row_times_89[3];
+  end
+
+  // even and odd halves
+  always_ff @(posedge row_clock) begin
+    row_even[0] <= row_flat[0] * 64 + row_rotate[0] + 26'sd256;
+    row_even[1] <= row_flat[1] * 64 + row_rotate[1] + 26'sd256;
+    row_even[2] <= row_flat[1] * 64 - row_rotate[1] + 26'sd256;
+    row_even[3] <= row_flat[0] * 64 - row_rotate[0] + 26'sd256;
+    row_odd[0] <= row_odd_first[0] + row_odd_second[0];
+    row_odd[1] <= row_odd_first[1] - row_odd_second[1];
+    row_odd[2] <= row_odd_first[2] + row_odd_second[2];
+    row_odd[3] <= row_odd_first[3] + row_odd_second[3];
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_row
-    localparam int E0 = coefficient(0, j);
-    localparam int E2 = coefficient(2, j);
-    localparam int E4 = coefficient(4, j);
-    localparam int E6 = coefficient(6, j);
-    localparam int O1 = coefficient(1, j);
-    localparam int O3 = coefficient(3, j);
-    localparam int O5 = coefficient(5, j);
-    localparam int O7 = coefficient(7, j);
-    logic signed [28:0] product [8];
     logic signed [28:0] sum;
     logic signed [28:0] difference;
-
-    // products, then their pairwise sums
-    always_ff @(posedge row_clock) begin
-      if (advance) begin
-        product[0] <= 29'(row_in[0] * E0);
-        product[1] <= 29'(row_in[1] * O1);
-        product[2] <= 29'(row_in[2] * E2);
-        product[3] <= 29'(row_in[3] * O3);
-        product[4] <= 29'(row_in[4] * E4);
-        product[5] <= 29'(row_in[5] * O5);
-        product[6] <= 29'(row_in[6] * E6);
-        product[7] <= 29'(row_in[7] * O7);
-      end
-    end
-
-    always_ff @(posedge row_clock) begin
-      if (advance) begin
-        row_even_first[j] <= product[0] + product[2];
-        row_even_second[j] <= product[4] + product[6];
-        row_odd_first[j] <= product[1] + product[3];
-        row_odd_second[j] <= product[5] + product[7];
-      end
-    end
-
-    always_ff @(posedge row_clock) begin
-      if (advance) begin
-        row_even[j] <= row_even_first[j] + row_even_second[j] + 29'sd256;
-        row_odd[j] <= row_odd_first[j] + row_odd_second[j];
-      end
-    end
 
     assign sum = row_even[j] + row_odd[j];
     assign difference = row_even[j] - row_odd[j];
 
     always_ff @(posedge row_clock) begin
-      if (advance) begin
-        row_result[j] <= sum[28:9];
-        row_result[7 - j] <= difference[28:9];
-      end
+      row_result[j] <= sum[28:9];
+      row_result[7 - j] <= difference[28:9];
     end
 
     always_ff @(posedge row_clock) begin
-      if (advance) begin
-        estimate[j] <= clamp(row_result[j]);
-        estimate[7 - j] <= clamp(row_result[7 - j]);
-      end
+      estimate[j] <= clamp(row_result[j]);
+      estimate[7 - j] <= clamp(row_result[7 - j]);
     end
   end
 
