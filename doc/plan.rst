@@ -369,13 +369,16 @@ LANES 4 reuses the LANES 8 transform engines and only splits each estimate row i
    * - ASAP7 cells after timing pipelining (run r02)
      - 171,224
      - not synthesized
-   * - Placed instances (run r02)
-     - 173,936
-     - not placed
+   * - ASAP7 cells after the even-odd transforms and shared bank multipliers (run r04)
+     - 146,425 (136,707 without buffers and ties)
+     - not synthesized
 
 Neither value comes near the planned 50,000 instances, and LANES 4 misses the group budget
-(146 cycles a group). We keep LANES 8. The synthesized netlist is over the specification's
-ceiling: 158,920 cells without buffers and ties, against 150,000.
+(146 cycles a group). We keep LANES 8. The synthesized netlist is within sign-off's size bar
+of 150,000 cells without buffers and ties (1.5 times the ceiling of 100,000), but nearly three
+times the plan's estimate. Most of the difference is in flops: 31,396 against a planned 18,000,
+of which the S3 register blocks take 4,096, the S4 transposes 3,456, the SRAM wrappers 3,584 and
+the registers added for timing the rest of the excess.
 
 Outline
 ~~~~~~~

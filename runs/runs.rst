@@ -40,6 +40,15 @@ Runs
      - not routed
      - not run
      - 27,160 (placed, without taps and macros)
+   * - r04
+     - 1f894a5
+     - placement
+     - -154.5
+     - -9.9
+     - -14.5 (FF, ideal clocks)
+     - not routed
+     - not run
+     - 23,828 (placed, without taps and macros)
 
-Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``. The placed picture of r02 is
-``r02_placed.png``.
+Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``, ``r04_smaller_netlist.rst``. The placed picture of r04 is
+``r04_placed.png``.

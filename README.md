@@ -8,32 +8,32 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![placed layout](runs/r02_placed.png)
+![placed layout](runs/r04_placed.png)
 
 The block is **not signed off**. It has been taken through placement only. Routing, the
 clock tree and the full sign-off run are still to come.
 
 ## Targets and measured results
 
-Figures come from runs r02 and r03 (RTL commit d542f0b, flow of the commits that record them) and from
+Figures come from run r04 (RTL commit 1f894a5, flow of the commit that records it) and from
 the bench under sign-off on the same RTL. Nothing here is from a routed design.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | placed WNS -131 ps, TNS -131 ns (FF setup clean) | r03, placement |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup WNS >= 0 | placed WNS -154.5 ps, TNS -9.9 ns (FF setup clean) | r04, placement |
 | Group interval (`bench_group_cycles`) | at most 128 cycles | 108 | bench `workload` |
 | Frame change beyond eight groups | at most 2,000 cycles | 1,506 | bench `workload` |
 | Hold at SS and FF | >= 0 with 8 ps uncertainty | not judged (no clock tree) | |
-| Utilization | 50% | 45.1% at placement, growth to routing not yet measured | r02 |
-| Outline | 1.5:1, long side north to south | 249.264 x 375.840 um (1.508) | r02 |
-| Cells | ceiling 100,000, size bar 150,000 logic cells | 171,224 synthesized, about 159,000 without buffers | r02, synthesis |
-| SLVT share | at most 28% | 1.3% | r02 |
-| Strap share of M6 and M7 tracks | at most 30% each | 22.0% (M6), 17.1% (M7) on the first floorplan | flow report, r01 |
+| Utilization | 50% | 45.4% at placement, growth to routing not yet measured | r04 |
+| Outline | 1.5:1, long side north to south | 238.896 x 358.560 um (1.501) | r04 |
+| Cells | ceiling 100,000, size bar 150,000 logic cells | 146,425 synthesized, 136,707 without buffers and ties | r04, synthesis |
+| SLVT share | at most 28% | 1.6% | r04 |
+| Strap share of M6 and M7 tracks | at most 30% each | 22.0% (M6), 17.1% (M7) | floorplan check on r04's netlist (CI run of 1f894a5) |
 | Static IR drop | at most 2.5% per rail | not run | |
 | Layers | M1 to M7 only | technology LEF without M8, M9, V7, V8; no GDS yet | set-up script |
-| Patch bus port budget | 613 ps in and out | in the SDC; early sign-off passes | early sign-off on r02's flow |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 20 of 20 caught (three survivors, see below) | sign-off mutants |
-| Coverage | 90% lines and branches | 99.85% lines, 98.53% branches | sign-off coverage on d542f0b |
+| Patch bus port budget | 613 ps in and out | in the SDC; early sign-off passes | early sign-off in the CI run of 1f894a5 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30 and 20 of 20 caught (two survivors, see below) | sign-off mutants on 1f894a5 |
+| Coverage | 90% lines and branches | 99.86% lines, 99.78% branches | sign-off coverage on 1f894a5 |
 
 ## Status
 
@@ -52,17 +52,16 @@ Open:
 
 - Timing closure at placement (see the table and `runs/`).
 - Clock tree, routing, fill, GDS, hand-off views and the full sign-off run.
-- The synthesized netlist is over the specification's cell ceiling (see the table).
+- The netlist is within the size bar but nearly three times the plan's 50,000 instances.
 - Gate-level simulation, equivalence and crossings have not been run, because they need the
   routed netlist.
 
 ## Known weaknesses
 
-- Three mutants survive the sign-off draw. `row_issue` stuck at 1 in `dct_inverse` shows only if
+- Two mutants survive the sign-off draw. `row_issue` stuck at 1 in `dct_inverse` shows only if
   the estimate stream stalls while the row side works on slot 2 or 5, which no stimulus within
   the fetch block contract has produced (not proved unreachable). `reset || start` stuck at 0 in
-  `stack_threshold` and one reset bit of `inflight_ref_y` in `band_output` change no output, by
-  reasoning over the RTL (not proved).
+  `stack_threshold` changes no output, by reasoning over the RTL (not proved).
 - The inverse Haar's saturation to 16 bits is implemented but no 10-bit input was found that
   reaches it, so no test covers it.
 - Streams outside the fetch block contract (a reference row that jumps by more than 3, or a
