@@ -301,9 +301,23 @@ module bank_controller #(
     end
   end
 
-  // retired word, taken by band_output in this cycle
-  assign result_valid = stage3_valid & stage3_retire;
-  assign result_word = base_word;
+  // RETIRED WORD
+  // Registered here, next to the bank, because the six banks' words merge in band_output
+  // across the east half of the die; band_output counts returns, so the extra cycle is free.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+    end
+    else begin
+      result_valid <= stage3_valid & stage3_retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid && stage3_retire) begin
+      result_word <= base_word;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
