@@ -15,8 +15,10 @@ clock tree and the full sign-off run are still to come.
 
 ## Targets and measured results
 
-Figures come from run r04 (RTL commit 1f894a5, flow of the commit that records it) and from
-the bench under sign-off on the same RTL. Nothing here is from a routed design.
+Figures come from run r04 (RTL commit 1f894a5, flow of the commit that records it). Commit
+8576cde then registers each bank's retired word to cut r04's worst path; it passes the bench,
+mutants and CI, but has not been placed yet. Bench, mutant and coverage figures come from
+sign-off on the RTL named in each row. Nothing here is from a routed design.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
