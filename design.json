@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/reset_register.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_256x128.sv",
     "rtl/patch_input.sv",

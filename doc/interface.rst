@@ -340,7 +340,8 @@ Resets
 ------
 
 Both resets are asynchronous inputs. Each is synchronized in its own domain, so assertion and
-release take effect two or three cycles of that domain's clock later. The minimum lengths are
+release take effect two or three cycles of that domain's clock later for the APB side, and three
+or four ``clk`` cycles later for the core. The minimum lengths are
 16 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``. A shorter pulse has an
 undefined effect.
 

@@ -211,7 +211,7 @@ Units
 - ``apb_registers`` holds the registers, ``config_sync`` runs the configuration and counter
   handshakes between the clocks.
 - Wrappers: ``sram_64x256``, ``sram_256x128``, ``clock_gate``, ``synchronizer``,
-  ``reset_synchronizer``.
+  ``reset_synchronizer``, ``reset_register``.
 
 Group descriptor
 ~~~~~~~~~~~~~~~~
@@ -335,7 +335,12 @@ Clocks, resets and modes
 The clocks are asynchronous. The only crossings are the configuration and counter handshakes,
 each a request through two synchronizer flops with its data held stable until the acknowledge
 returns. Both resets are synchronized in their own domain by ``reset_synchronizer`` and used as
-synchronous resets, because ASAP7 has no scan flop with an asynchronous reset.
+synchronous resets, because ASAP7 has no scan flop with an asynchronous reset. The core reset then
+passes one more register, ``reset_register``, of which there are 26: one for each unit and each
+SRAM wrapper, so that no reset net spans the die. A clock gate is clocked about 250 ps earlier in
+the tree than the registers that drive its enable (run r06, the first clock tree), and a single reset
+register reached the gates' enables 770 ps after its clock, 321 ps too late. Each copy is a
+kit flop behind the wrapper, since synthesis merges registers that have the same input.
 
 Clock gates (``clock_gate`` around ICGx1 to ICGx4) stop each stage's registers when nothing is in
 flight in it. A gate's enable is the OR of its registers' valid bits and of the synchronized

@@ -49,15 +49,27 @@ module bm3d_ht #(
   assign scan_out = 16'd0;
 
   // RESETS
-  logic core_reset;
+  localparam int CORE_RESETS = 26;
+  logic       core_released;
+  logic [CORE_RESETS-1:0] core_reset;
   logic apb_reset;
 
   reset_synchronizer u_core_reset_sync (
     .clk        (clk),
     .reset_in_n (rst_n),
-    .reset      (core_reset),
-    .released   ()
+    .reset      (),
+    .released   (core_released)
   );
+
+  // One register of the core reset for each unit, so that no reset net spans the die
+  // and every clock gate's enable sees its reset from nearby.
+  for (genvar unit = 0; unit < CORE_RESETS; unit++) begin : gen_core_reset
+    reset_register u_reset_register (
+      .clk      (clk),
+      .released (core_released),
+      .reset    (core_reset[unit])
+    );
+  end
 
   // pready follows the synchronized APB reset directly
   reset_synchronizer u_apb_reset_sync (
@@ -95,7 +107,7 @@ module bm3d_ht #(
     .LANES (LANES)
   ) u_pipeline (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (core_reset[10:0]),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .core_ready         (core_ready),
@@ -148,7 +160,7 @@ module bm3d_ht #(
     .LANES (LANES)
   ) u_aggregation (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (core_reset[11]),
     .scan_en            (scan_en),
     .group_valid        (group_valid),
     .group_transfer     (group_valid & group_accept),
@@ -196,7 +208,7 @@ module bm3d_ht #(
   for (genvar bank = 0; bank < 6; bank++) begin : gen_bank
     bank_controller u_bank_controller (
       .clk                 (clk),
-      .reset               (core_reset),
+      .reset               (core_reset[12 + bank]),
       .scan_en             (scan_en),
       .update_valid        (update_valid[bank]),
       .update_quarter      (update_quarter),
@@ -223,7 +235,7 @@ module bm3d_ht #(
 
   sram_256x128 u_bank_a0 (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset[18]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (sram_enable[0]),
@@ -237,7 +249,7 @@ module bm3d_ht #(
 
   sram_256x128 u_bank_a1 (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset[19]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (sram_enable[1]),
@@ -251,7 +263,7 @@ module bm3d_ht #(
 
   sram_256x128 u_bank_a2 (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset[20]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (sram_enable[2]),
@@ -265,7 +277,7 @@ module bm3d_ht #(
 
   sram_256x128 u_bank_a3 (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset[21]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (sram_enable[3]),
@@ -279,7 +291,7 @@ module bm3d_ht #(
 
   sram_256x128 u_bank_a4 (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset[22]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (sram_enable[4]),
@@ -293,7 +305,7 @@ module bm3d_ht #(
 
   sram_256x128 u_bank_a5 (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset[23]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (sram_enable[5]),
@@ -311,7 +323,7 @@ module bm3d_ht #(
 
   band_output u_band_output (
     .clk                   (clk),
-    .reset                 (core_reset),
+    .reset                 (core_reset[24]),
     .scan_en               (scan_en),
     .group_valid           (group_valid),
     .group_accept          (group_accept),
@@ -385,7 +397,7 @@ module bm3d_ht #(
     .skipped_copy          (skipped_copy),
     .zero_weight_copy      (zero_weight_copy),
     .clk                   (clk),
-    .core_reset            (core_reset),
+    .core_reset            (core_reset[25]),
     .band_cleared          (&bank_cleared),
     .core_ready            (core_ready),
     .config_noise          (config_noise),

@@ -3,7 +3,7 @@ module group_pipeline #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
-  input  logic                reset,
+  input  logic [10:0]         reset,        // one register of the core reset for each unit
   input  logic                scan_en,
   input  logic                scan_mode,
   input  logic                core_ready,
@@ -80,7 +80,7 @@ module group_pipeline #(
 
   patch_input u_patch_input (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset[0]),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .patch_data     (patch_data),
@@ -119,7 +119,7 @@ module group_pipeline #(
 
   distance_engine u_distance_engine (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset[1]),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
@@ -135,7 +135,7 @@ module group_pipeline #(
 
   patch_selector u_patch_selector (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset[2]),
     .distance_valid    (distance_valid),
     .distance          (distance),
     .distance_patch    (distance_patch),
@@ -170,7 +170,7 @@ module group_pipeline #(
 
   group_control u_group_control (
     .clk                 (clk),
-    .reset               (reset),
+    .reset               (reset[3]),
     .scan_en             (scan_en),
     .write_phase         (write_phase),
     .buffer_free         (buffer_free),
@@ -236,7 +236,7 @@ module group_pipeline #(
 
   sram_64x256 u_buffer_b0 (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset[4]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (candidate_enable[0]),
@@ -248,7 +248,7 @@ module group_pipeline #(
 
   sram_64x256 u_buffer_b1 (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset[5]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (candidate_enable[1]),
@@ -265,7 +265,7 @@ module group_pipeline #(
 
   dct_forward u_dct_forward (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset[6]),
     .scan_en       (scan_en),
     .start         (forward_start),
     .patches       (forward_patches),
@@ -298,7 +298,7 @@ module group_pipeline #(
 
   sram_64x256 u_coeff_c0 (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset[7]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (write_phase ? forward_write_enable : stack_read_enable),
@@ -310,7 +310,7 @@ module group_pipeline #(
 
   stack_threshold u_stack_threshold (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset[8]),
     .scan_en       (scan_en),
     .write_phase   (write_phase),
     .start         (stack_start),
@@ -328,7 +328,7 @@ module group_pipeline #(
 
   sram_64x256 u_coeff_c1 (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset[9]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .chip_enable  (write_phase ? stack_write_enable : inverse_read_enable),
@@ -343,7 +343,7 @@ module group_pipeline #(
     .LANES (LANES)
   ) u_dct_inverse (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset[10]),
     .scan_en         (scan_en),
     .write_phase     (write_phase),
     .start           (inverse_start),
