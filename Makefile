@@ -3,11 +3,11 @@ include flow/Makefile
 SIGNOFF_CONFIG := signoff/bm3d_ht.toml
 CHECKS := build/checks
 
-.PHONY: ci function coverage xcheck cases model-check early
+.PHONY: ci function coverage xcheck cases model-check early signoff own-checks
 
 # FUNCTION
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CHECKS)/function
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(CHECKS)/coverage
@@ -26,6 +26,22 @@ cases:
 # EARLY SIGN-OFF
 early: $(BUILD)/4_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CHECKS)/early
+
+# FULL SIGN-OFF
+# From a clean checkout: the flow to GDS and the views, the command's full run, then the project's own checks.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: $(BUILD)/7_final.odb gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(BUILD)/7_final.odb gds
+	@status=0; \
+	DATABASE=$(BUILD)/7_final.odb TECH_LEF=$(TECH_LEF) REQUIRE_CHAINS=1 $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_final.txt || status=1; \
+	$(MAKE) --no-print-directory check-gds || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: model-check cases function xcheck ci-flow early

@@ -57,7 +57,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE setup synth floorplan scan global_place place ci-flow check-floorplan flow-clean
+.PHONY: FORCE setup synth floorplan scan global_place place cts global_route route final ci-flow check-floorplan flow-clean
 
 $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(dir $@)
@@ -109,16 +109,47 @@ $(BUILD)/4_global_place.odb: $(BUILD)/global_place.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_place.tcl 2>&1 | tee $(BUILD)/logs/4_global_place.log
 
 $(BUILD)/place.stamp: $(BUILD)/4_global_place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/4_global_place.odb $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/save_image.py,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/4_global_place.odb $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_enable_tree.tcl $(SCRIPTS)/save_image.py,)
 
 $(BUILD)/5_place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log
 	$(PYTHON_EXE) $(SCRIPTS)/save_image.py $(BUILD)/5_place.def $(BUILD)/5_place.png
 
+$(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_report.tcl,)
+
+$(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
+
+$(BUILD)/global_route.stamp: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/6_cts.odb $(SDC_FUNC) $(SCRIPTS)/global_route.tcl,)
+
+$(BUILD)/7_groute.odb: $(BUILD)/global_route.stamp
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
+
+$(BUILD)/detail_route.stamp: $(BUILD)/7_groute.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_groute.odb $(SCRIPTS)/detail_route.tcl,)
+
+$(BUILD)/7_route.odb: $(BUILD)/detail_route.stamp
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
+
+$(BUILD)/finish.stamp: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SCRIPTS)/finish.tcl,)
+
+$(BUILD)/7_final.odb: $(BUILD)/finish.stamp
+	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
+
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 global_place: $(BUILD)/4_global_place.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+global_route: $(BUILD)/7_groute.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/7_final.odb
+
+include flow/views.mk
+include flow/scan_sim.mk
 
 # CHECKS
 ci-flow: $(BUILD)/4_global_place.odb

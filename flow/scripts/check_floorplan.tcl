@@ -196,6 +196,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
         break
       }
     }
+    # Hold repair may put buffers between two stages.
+    if {$next eq "NULL"} {
+      foreach term [$net getITerms] {
+        set master_name [[[$term getInst] getMaster] getName]
+        if {[$term isInputSignal] && [regexp {^(BUF|HB)} $master_name]} {
+          set next [[[$term getInst] findITerm Y] getNet]
+          break
+        }
+      }
+    }
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_out\[$chain\]"} {
         set reached 1
@@ -323,6 +333,38 @@ foreach layer_name {M6 M7} {
   if {$share > $share_max} {
     fail [format "straps take %.1f%% of the %s tracks, more than %.0f%%" $share $layer_name $share_max]
   }
+}
+
+# SLVT SHARE
+# Cells without fill, decaps and taps, as sign-off counts them
+set slvt_max 28.0
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "slvt"} {
+  set swapped 0
+  foreach inst $cells {
+    set master_name [[$inst getMaster] getName]
+    if {$swapped * 3 < [llength $cells] && [string match *_ASAP7_75t_L $master_name]} {
+      set other [[ord::get_db] findMaster [string replace $master_name end end SL]]
+      if {$other ne "NULL"} {
+        $inst swapMaster $other
+        incr swapped
+      }
+    }
+  }
+}
+set counted 0
+set slvt 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [string match FILLER* [$master getName]]} continue
+  incr counted
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / $counted}]
+puts [format "slvt share: %.2f%% of %d cells" $slvt_share $counted]
+if {$slvt_share > $slvt_max} {
+  fail [format "SLVT cells are %.2f%% of the cells, more than %.0f%%" $slvt_share $slvt_max]
 }
 
 if {$failures > 0} {

@@ -5,6 +5,8 @@ estimate_parasitics -placement
 report_corners "before repair"
 
 # ELECTRICAL REPAIR
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
@@ -14,8 +16,9 @@ report_corners "after repair_design"
 
 # TIMING REPAIR
 # Setup is repaired at both corners together. Hold waits for the clock tree.
-# Limited passes keep the stage near 20 minutes at 170,000 cells; the rest waits for the tree.
-repair_timing -setup -repair_tns 30 -max_passes 5
+# Every violating endpoint, up to 30 passes: at 150,000 cells this took 5 minutes and reached -129 ps,
+# where 30% of the endpoints and 5 passes had stopped at -158 ps (runs r04 and r07).
+repair_timing -setup -repair_tns 100 -max_passes 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
