@@ -194,24 +194,43 @@ Units
   every beat into the candidate buffer and latches the frame settings at ``patch_sof``.
 - ``distance_engine`` computes 16 squared differences per beat, sums them in a pipelined adder
   tree and accumulates four beats per patch.
-- ``patch_selector`` keeps the seven closest candidates in a sorted list.
+- ``patch_selector`` keeps the seven closest candidates in a sorted list. It registers the
+  compares of a new distance against the list and moves the list a cycle later, which is safe
+  because distances come at most every fourth cycle.
 - ``dct_forward`` reads the selected slots from B, runs the row transform, a register transpose
   and the column transform, LANES coefficients a cycle, and writes C0.
 - ``stack_threshold`` reads eight words of C0 (one coefficient group of all slots), applies the
   Haar transform, threshold and inverse Haar for each position, counts survivors and writes C1.
-  The count is final before S4 starts.
+  The count is final before S4 starts. A drained word is written to C1 two cycles after its
+  slot is chosen, still in the write phase: one cycle registers a one-hot word select and the
+  next the selected word, because the select fans out to the whole register block and C1 is
+  across the die. The stage's done flag comes with the last write.
 - ``dct_inverse`` reads C1 by slot, runs the column transform, a register transpose and the row
-  transform, and streams clamped estimates row by row.
+  transform, and streams clamped estimates row by row. Each transform takes three stages after
+  its input register.
 - ``aggregation`` checks the window rule, weights the estimates and splits each patch row into
   two or three word updates for the bank of that row.
 - ``bank_controller`` (one per accumulator bank) queues updates and retirement requests and runs
-  the read, add and write-back loop with its bypass.
+  the read, add and write-back loop with its bypass. Its two multipliers take two cycles each
+  (partial products to a sum and a carry word, then the carry chain). Lanes 0 and 1 start in
+  the issue cycle from operands loaded from the queue head a cycle before, so an update issues
+  only from a head that was already in place in the previous cycle. A retirement needs no
+  products and issues at once.
 - ``band_output`` tracks due rows and slots, issues retirement requests, divides and sends pixels
-  through a registered skid buffer.
+  through a registered skid buffer. Its admission check of a waiting group takes three cycles
+  (band end, row count, slot mask), so a group is accepted at the earliest in its fourth cycle
+  of ``group_valid``.
 - ``apb_registers`` holds the registers, ``config_sync`` runs the configuration and counter
   handshakes between the clocks.
 - Wrappers: ``sram_64x256``, ``sram_256x128``, ``clock_gate``, ``synchronizer``,
   ``reset_synchronizer``, ``reset_register``.
+
+The constant multiplications of the transforms are written as shifted terms. The column
+transforms of ``dct_forward`` and both transforms of ``dct_inverse`` sum the terms of each
+output in a carry-save tree to a sum and a carry word with no carry chain, and split the final
+carry chain at a middle bit over the next two stages. A negative coefficient inverts its terms,
+and the missing ones are added with the rounding constant. No stage then holds a carry chain
+longer than about 14 bits, which the synthesized ripple adders meet at SS.
 
 Group descriptor
 ~~~~~~~~~~~~~~~~

@@ -104,15 +104,22 @@ module band_output #(
     sampled_claim_slot <= claim_slot;
   end
 
+  // The count and the slot mask take a stage each, because the descriptor arrives
+  // late through the half select. The check waits one more cycle of descriptor age.
+  logic        sampled_sof;
+  logic [4:0]  check_base_slot;
+
+  always_ff @(posedge clk) begin
+    sampled_sof <= group_sof;
+  end
+
   always_ff @(posedge clk) begin
     logic        starts;
     logic [11:0] base_row;
-    logic [4:0]  base_slot;
     logic [12:0] rows;
     logic [4:0]  count;
-    starts = group_sof | ~sampled_open;
+    starts = sampled_sof | ~sampled_open;
     base_row = starts ? 12'd0 : sampled_claim_row;
-    base_slot = starts ? 5'd0 : sampled_claim_slot;
     rows = {1'b0, check_end} - {1'b0, base_row};
     if (rows[12]) begin
       count = 5'd0;
@@ -125,20 +132,24 @@ module band_output #(
     end
     check_starts <= starts;
     check_count <= count;
+    check_base_slot <= starts ? 5'd0 : sampled_claim_slot;
+  end
+
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < 24; slot++) begin
       logic [5:0] distance;
-      distance = 6'(slot) - {1'b0, base_slot};
+      distance = 6'(slot) - {1'b0, check_base_slot};
       if (distance[5]) begin
         distance = distance + 6'd24;
       end
-      check_mask[slot] <= (distance[4:0] < count);
+      check_mask[slot] <= (distance[4:0] < check_count);
     end
   end
 
   always_comb begin
     logic other_free;
     other_free = ~record_valid[claim_index] | ~record_valid[~claim_index];
-    check_ok = (descriptor_age == 2'd2) & aggregation_ready & (inflight_count != 2'd2)
+    check_ok = (descriptor_age == 2'd3) & aggregation_ready & (inflight_count != 2'd2)
              & ~(|(check_mask & slot_busy));
     if (check_starts) begin
       check_ok = check_ok & ~frame_open & claim_complete & other_free;
@@ -162,7 +173,7 @@ module band_output #(
       if (~group_valid | group_transfer | close_frame) begin
         descriptor_age <= 2'd0;
       end
-      else if (descriptor_age != 2'd2) begin
+      else if (descriptor_age != 2'd3) begin
         descriptor_age <= descriptor_age + 2'd1;
       end
       group_accept <= group_valid & ~group_transfer & ~close_frame & check_ok;
@@ -194,6 +205,16 @@ module band_output #(
   assign word_sent = (issue_word >= 7'd2) & (issue_word <= 7'd61);
   assign request_next = row_active & ~issue_word[6] & (~request_valid | request_taken)
                       & (~word_sent | (credit_used != FIFO_DEPTH[FIFO_POINTER_WIDTH:0]));
+
+  // The bank accept arrives late, so the row step behind it is computed a cycle
+  // ahead. A row takes 64 requests, far more than the one cycle these trail by.
+  logic        retire_final;
+  logic [11:0] retire_following;
+
+  always_ff @(posedge clk) begin
+    retire_final <= (retire_row == record_height[retire_index] - 12'd1);
+    retire_following <= retire_row + 12'd1;
+  end
 
   // RETURNING ROW
   logic        return_feed;
@@ -320,7 +341,7 @@ module band_output #(
       if (request_taken & request_last) begin
         busy_next[retire_slot] = 1'b0;
         row_active <= 1'b0;
-        if (retire_row == record_height[retire_index] - 12'd1) begin
+        if (retire_final) begin
           record_valid[retire_index] <= 1'b0;
           retire_index <= ~retire_index;
           retire_row <= 12'd0;
@@ -329,7 +350,7 @@ module band_output #(
           retire_quarter <= 2'd0;
         end
         else begin
-          retire_row <= retire_row + 12'd1;
+          retire_row <= retire_following;
           retire_slot <= (retire_slot == 5'd23) ? 5'd0 : retire_slot + 5'd1;
           retire_bank <= (retire_bank == 3'd5) ? 3'd0 : retire_bank + 3'd1;
           if (retire_bank == 3'd5) begin

@@ -134,7 +134,9 @@ module bank_controller #(
   logic       stage2_valid;
   logic       stage3_valid;
 
-  assign issue = cleared & (queue_count != '0) & ~stage1_valid & ~stage3_valid;
+  logic       head_settled;   // the head entry was in place last cycle
+
+  assign issue = cleared & (queue_count != '0) & (head_settled | head_retire) & ~stage1_valid & ~stage3_valid;
   assign last_word = head_retire | (word_index == ((head_offset == 2'd0) ? 2'd1 : 2'd2));
   assign pop = issue & last_word;
   assign issue_address = head_retire ? head_address : {head_address[7:6], head_address[5:0] + {4'd0, word_index}};
@@ -234,13 +236,82 @@ module bank_controller #(
     stage1_weight <= head_weight;
   end
 
+  // MULTIPLIERS
+  // A product takes two cycles: partial products summed to a sum and a carry word,
+  // then the carry chain. Lanes 0 and 1 start in the issue cycle from operands that
+  // were loaded from the head a cycle earlier, which is why an update waits for a
+  // settled head. A retirement has no products and issues at once. Lanes 2 and 3
+  // start in stage 1 from the stage 1 registers.
+  logic        operand_clock;
+  logic [19:0] operand_pixels;
+  logic [7:0]  operand_weight;
+  logic [16:0] product_sum [2];
+  logic [16:0] product_carry [2];
   logic [33:0] lane_products;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_settled <= 1'b0;
+    end
+    else begin
+      head_settled <= (queue_count != '0);
+    end
+  end
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      ((queue_count != '0) | stage1_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    operand_pixels <= issue_pixels[19:0];
+    operand_weight <= head_weight;
+  end
+
+  function automatic logic [16:0] sum3(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [16:0] carry3(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  always_ff @(posedge operand_clock) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [9:0]  pixel;
+      logic [7:0]  weight;
+      logic [16:0] terms [8];
+      logic [16:0] first [6];
+      logic [16:0] second [4];
+      logic [16:0] third [3];
+      pixel = stage1_valid ? stage1_pixels[10*(lane + 2) +: 10] : operand_pixels[10*lane +: 10];
+      weight = stage1_valid ? stage1_weight : operand_weight;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        terms[bit_index] = weight[bit_index] ? (17'(pixel) << bit_index) : 17'd0;
+      end
+      for (int g = 0; g < 2; g++) begin
+        first[2*g] = sum3(terms[3*g], terms[3*g + 1], terms[3*g + 2]);
+        first[2*g + 1] = carry3(terms[3*g], terms[3*g + 1], terms[3*g + 2]);
+      end
+      first[4] = terms[6];
+      first[5] = terms[7];
+      for (int g = 0; g < 2; g++) begin
+        second[2*g] = sum3(first[3*g], first[3*g + 1], first[3*g + 2]);
+        second[2*g + 1] = carry3(first[3*g], first[3*g + 1], first[3*g + 2]);
+      end
+      third[0] = sum3(second[0], second[1], second[2]);
+      third[1] = carry3(second[0], second[1], second[2]);
+      third[2] = second[3];
+      product_sum[lane] <= sum3(third[0], third[1], third[2]);
+      product_carry[lane] <= carry3(third[0], third[1], third[2]);
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [9:0] pixel;
-      pixel = stage2_valid ? stage1_pixels[10*(lane + 2) +: 10] : stage1_pixels[10*lane +: 10];
-      lane_products[17*lane +: 17] = 17'(pixel * stage1_weight);
+      lane_products[17*lane +: 17] = product_sum[lane] + product_carry[lane];
     end
   end
 

@@ -20,6 +20,155 @@ module dct_forward (
   output logic         done
 );
 
+  // CARRY-SAVE ARITHMETIC
+  // The column transform sums each output as a sum word and a carry word. A
+  // coefficient times an input is the sum of the input shifted to each set bit of the
+  // coefficient. A negative coefficient inverts its terms, and the ones that the
+  // inversions leave out are added with the rounding constant.
+  function automatic int odd_coefficient(input int m, input int i);
+    case (4*m + i)
+      0: return 89;
+      1: return 75;
+      2: return 50;
+      3: return 18;
+      4: return 75;
+      5: return -18;
+      6: return -89;
+      7: return -50;
+      8: return 50;
+      9: return -89;
+      10: return 18;
+      11: return 75;
+      12: return 18;
+      13: return -50;
+      14: return 75;
+      default: return -89;
+    endcase
+  endfunction
+
+  function automatic int even_coefficient(input int m, input int i);
+    case (4*m + i)
+      0: return 64;
+      1: return 64;
+      2: return 64;
+      3: return 64;
+      4: return 83;
+      5: return 36;
+      6: return -36;
+      7: return -83;
+      8: return 64;
+      9: return -64;
+      10: return -64;
+      11: return 64;
+      12: return 36;
+      13: return -83;
+      14: return 83;
+      default: return -36;
+    endcase
+  endfunction
+
+  // shift of the n-th set bit of a coefficient, -1 past the last
+  function automatic int term_shift(input int coefficient, input int n);
+    int magnitude;
+    magnitude = (coefficient < 0) ? -coefficient : coefficient;
+    case (magnitude)
+      89: return (n == 0) ? 0 : (n == 1) ? 3 : (n == 2) ? 4 : 6;
+      83: return (n == 0) ? 0 : (n == 1) ? 1 : (n == 2) ? 4 : 6;
+      75: return (n == 0) ? 0 : (n == 1) ? 1 : (n == 2) ? 3 : 6;
+      64: return (n == 0) ? 6 : -1;
+      50: return (n == 0) ? 1 : (n == 1) ? 4 : (n == 2) ? 5 : -1;
+      36: return (n == 0) ? 2 : (n == 1) ? 5 : -1;
+      18: return (n == 0) ? 1 : (n == 1) ? 4 : -1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] term(input logic [31:0] value, input int coefficient, input int n);
+    int shift;
+    shift = term_shift(coefficient, n);
+    if (shift < 0) begin
+      return 32'd0;
+    end
+    else if (coefficient < 0) begin
+      return ~(value << shift);
+    end
+    else begin
+      return value << shift;
+    end
+  endfunction
+
+  // inverted terms of one output, each short of one
+  function automatic int inverted_terms(input int c0, input int c1, input int c2, input int c3);
+    int count;
+    count = 0;
+    for (int n = 0; n < 4; n++) begin
+      count = count + (((c0 < 0) && (term_shift(c0, n) >= 0)) ? 1 : 0);
+      count = count + (((c1 < 0) && (term_shift(c1, n) >= 0)) ? 1 : 0);
+      count = count + (((c2 < 0) && (term_shift(c2, n) >= 0)) ? 1 : 0);
+      count = count + (((c3 < 0) && (term_shift(c3, n) >= 0)) ? 1 : 0);
+    end
+    return count;
+  endfunction
+
+  function automatic int odd_correction(input int m);
+    return inverted_terms(odd_coefficient(m, 0), odd_coefficient(m, 1), odd_coefficient(m, 2), odd_coefficient(m, 3));
+  endfunction
+
+  function automatic int even_correction(input int m);
+    return inverted_terms(even_coefficient(m, 0), even_coefficient(m, 1), even_coefficient(m, 2), even_coefficient(m, 3));
+  endfunction
+
+  function automatic int output_correction(input int v);
+    if (v % 2 == 0) begin
+      return even_correction(v / 2);
+    end
+    else begin
+      return odd_correction(v / 2);
+    end
+  endfunction
+
+  function automatic logic [31:0] sum3(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [31:0] carry3(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // sixteen terms, packed, to a sum word (upper half) and a carry word, six adder rows
+  function automatic logic [63:0] carry_save(input logic [511:0] terms);
+    logic [31:0] first [11];
+    logic [31:0] second [8];
+    logic [31:0] third [6];
+    logic [31:0] fourth [4];
+    logic [31:0] fifth [3];
+    for (int g = 0; g < 5; g++) begin
+      first[2*g] = sum3(terms[32*(3*g) +: 32], terms[32*(3*g + 1) +: 32], terms[32*(3*g + 2) +: 32]);
+      first[2*g + 1] = carry3(terms[32*(3*g) +: 32], terms[32*(3*g + 1) +: 32], terms[32*(3*g + 2) +: 32]);
+    end
+    first[10] = terms[511:480];
+    for (int g = 0; g < 3; g++) begin
+      second[2*g] = sum3(first[3*g], first[3*g + 1], first[3*g + 2]);
+      second[2*g + 1] = carry3(first[3*g], first[3*g + 1], first[3*g + 2]);
+    end
+    second[6] = first[9];
+    second[7] = first[10];
+    for (int g = 0; g < 2; g++) begin
+      third[2*g] = sum3(second[3*g], second[3*g + 1], second[3*g + 2]);
+      third[2*g + 1] = carry3(second[3*g], second[3*g + 1], second[3*g + 2]);
+    end
+    third[4] = second[6];
+    third[5] = second[7];
+    for (int g = 0; g < 2; g++) begin
+      fourth[2*g] = sum3(third[3*g], third[3*g + 1], third[3*g + 2]);
+      fourth[2*g + 1] = carry3(third[3*g], third[3*g + 1], third[3*g + 2]);
+    end
+    fifth[0] = sum3(fourth[0], fourth[1], fourth[2]);
+    fifth[1] = carry3(fourth[0], fourth[1], fourth[2]);
+    fifth[2] = fourth[3];
+    return {sum3(fifth[0], fifth[1], fifth[2]), carry3(fifth[0], fifth[1], fifth[2])};
+  endfunction
+
   // SCHEDULE
   // Word w of the group is read in cycle 2w after start, its two rows enter the row
   // transform three and four cycles later, and word (slot, q) is written to the
@@ -273,19 +422,14 @@ module dct_forward (
     end
   end
 
+  // The carry chain of each output is split at bit 13 over stages three and four.
   logic signed [17:0] column_even [4];
   logic signed [17:0] column_odd [4];
-  logic signed [18:0] column_even_sum [2];         // e0 + e3, e1 + e2
-  logic signed [18:0] column_even_difference [2];  // e0 - e3, e1 - e2
-  logic signed [24:0] column_times_89 [4];
-  logic signed [24:0] column_times_75 [4];
-  logic signed [24:0] column_times_50 [4];
-  logic signed [24:0] column_times_18 [4];
-  logic signed [19:0] column_flat [2];             // rows 0 and 4 over 64
-  logic signed [25:0] column_rotate [4];           // rows 2 and 6
-  logic signed [25:0] column_first [4];            // odd rows, inputs 0 and 1
-  logic signed [25:0] column_second [4];           // odd rows, inputs 2 and 3
-  logic signed [27:0] column_sum [8];
+  logic [26:0]        column_sum_word [8];
+  logic [26:0]        column_carry_word [8];
+  logic [2:0]         column_low [8];           // carry out, bits 12 and 11
+  logic [13:0]        column_high_sum [8];
+  logic [13:0]        column_high_carry [8];
   logic signed [15:0] column_result [8];
 
   always_ff @(posedge datapath_clock) begin
@@ -295,52 +439,51 @@ module dct_forward (
     end
   end
 
-  // even butterfly and odd products
+  // outputs as sum and carry words
   always_ff @(posedge datapath_clock) begin
-    for (int k = 0; k < 2; k++) begin
-      column_even_sum[k] <= 19'(column_even[k]) + 19'(column_even[3 - k]);
-      column_even_difference[k] <= 19'(column_even[k]) - 19'(column_even[3 - k]);
+    for (int m = 0; m < 4; m++) begin
+      logic [511:0] even_terms;
+      logic [511:0] odd_terms;
+      logic [63:0] even_pair;
+      logic [63:0] odd_pair;
+      for (int i = 0; i < 4; i++) begin
+        for (int n = 0; n < 4; n++) begin
+          even_terms[32*(4*i + n) +: 32] = term(32'(column_even[i]), even_coefficient(m, i), n);
+          odd_terms[32*(4*i + n) +: 32] = term(32'(column_odd[i]), odd_coefficient(m, i), n);
+        end
+      end
+      even_pair = carry_save(even_terms);
+      odd_pair = carry_save(odd_terms);
+      column_sum_word[2*m] <= even_pair[58:32];
+      column_carry_word[2*m] <= even_pair[26:0];
+      column_sum_word[2*m + 1] <= odd_pair[58:32];
+      column_carry_word[2*m + 1] <= odd_pair[26:0];
     end
-    for (int i = 0; i < 4; i++) begin
-      column_times_89[i] <= 25'(column_odd[i] * 89);
-      column_times_75[i] <= 25'(column_odd[i] * 75);
-      column_times_50[i] <= 25'(column_odd[i] * 50);
-      column_times_18[i] <= 25'(column_odd[i] * 18);
-    end
   end
 
-  // even products and odd pairwise sums
-  always_ff @(posedge datapath_clock) begin
-    column_flat[0] <= 20'(column_even_sum[0]) + 20'(column_even_sum[1]);
-    column_flat[1] <= 20'(column_even_sum[0]) - 20'(column_even_sum[1]);
-    column_rotate[0] <= 26'(column_even_difference[0] * 83);
-    column_rotate[1] <= 26'(column_even_difference[1] * 36);
-    column_rotate[2] <= 26'(column_even_difference[0] * 36);
-    column_rotate[3] <= 26'(column_even_difference[1] * 83);
-    column_first[0] <= column_times_89[0] + column_times_75[1];
-    column_second[0] <= column_times_50[2] + column_times_18[3];
-    column_first[1] <= column_times_75[0] - column_times_18[1];
-    column_second[1] <= column_times_89[2] + column_times_50[3];  // subtracted
-    column_first[2] <= column_times_50[0] - column_times_89[1];
-    column_second[2] <= column_times_18[2] + column_times_75[3];
-    column_first[3] <= column_times_18[0] - column_times_50[1];
-    column_second[3] <= column_times_75[2] - column_times_89[3];
-  end
-
-  always_comb begin
-    column_sum[0] = column_flat[0] * 64 + 28'sd1024;
-    column_sum[4] = column_flat[1] * 64 + 28'sd1024;
-    column_sum[2] = column_rotate[0] + column_rotate[1] + 28'sd1024;
-    column_sum[6] = column_rotate[2] - column_rotate[3] + 28'sd1024;
-    column_sum[1] = column_first[0] + column_second[0] + 28'sd1024;
-    column_sum[3] = column_first[1] - column_second[1] + 28'sd1024;
-    column_sum[5] = column_first[2] + column_second[2] + 28'sd1024;
-    column_sum[7] = column_first[3] + column_second[3] + 28'sd1024;
-  end
-
+  // low part
   always_ff @(posedge datapath_clock) begin
     for (int v = 0; v < 8; v++) begin
-      column_result[v] <= column_sum[v][26:11];
+      logic [31:0] rounding;
+      logic [31:0] sum_word;
+      logic [31:0] carry_word;
+      logic [13:0] low;
+      rounding = 32'(1024 + output_correction(v));
+      sum_word = sum3(32'(column_sum_word[v]), 32'(column_carry_word[v]), rounding);
+      carry_word = carry3(32'(column_sum_word[v]), 32'(column_carry_word[v]), rounding);
+      low = {1'b0, sum_word[12:0]} + {1'b0, carry_word[12:0]};
+      column_low[v] <= {low[13], low[12:11]};
+      column_high_sum[v] <= sum_word[26:13];
+      column_high_carry[v] <= carry_word[26:13];
+    end
+  end
+
+  // high part
+  always_ff @(posedge datapath_clock) begin
+    for (int v = 0; v < 8; v++) begin
+      logic [13:0] high;
+      high = column_high_sum[v] + column_high_carry[v] + 14'(column_low[v][2]);
+      column_result[v] <= {high, column_low[v][1:0]};
     end
   end
 

@@ -34,6 +34,164 @@ module dct_inverse #(
     end
   end
 
+  // CARRY-SAVE ARITHMETIC
+  // A coefficient times an input is the sum of the input shifted to each set bit of
+  // the coefficient. A negative coefficient inverts its terms, and the ones that the
+  // inversions leave out are added with the rounding constant.
+  function automatic int odd_coefficient(input int j, input int k);
+    case (4*j + k)
+      0: return 89;
+      1: return 75;
+      2: return 50;
+      3: return 18;
+      4: return 75;
+      5: return -18;
+      6: return -89;
+      7: return -50;
+      8: return 50;
+      9: return -89;
+      10: return 18;
+      11: return 75;
+      12: return 18;
+      13: return -50;
+      14: return 75;
+      default: return -89;
+    endcase
+  endfunction
+
+  function automatic int even_coefficient(input int j, input int k);
+    case (4*j + k)
+      0: return 64;
+      1: return 83;
+      2: return 64;
+      3: return 36;
+      4: return 64;
+      5: return 36;
+      6: return -64;
+      7: return -83;
+      8: return 64;
+      9: return -36;
+      10: return -64;
+      11: return 83;
+      12: return 64;
+      13: return -83;
+      14: return 64;
+      default: return -36;
+    endcase
+  endfunction
+
+  // shift of the n-th set bit of a coefficient, -1 past the last
+  function automatic int term_shift(input int coefficient, input int n);
+    int magnitude;
+    magnitude = (coefficient < 0) ? -coefficient : coefficient;
+    case (magnitude)
+      89: return (n == 0) ? 0 : (n == 1) ? 3 : (n == 2) ? 4 : 6;
+      83: return (n == 0) ? 0 : (n == 1) ? 1 : (n == 2) ? 4 : 6;
+      75: return (n == 0) ? 0 : (n == 1) ? 1 : (n == 2) ? 3 : 6;
+      64: return (n == 0) ? 6 : -1;
+      50: return (n == 0) ? 1 : (n == 1) ? 4 : (n == 2) ? 5 : -1;
+      36: return (n == 0) ? 2 : (n == 1) ? 5 : -1;
+      18: return (n == 0) ? 1 : (n == 1) ? 4 : -1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] term(input logic [31:0] value, input int coefficient, input int n);
+    int shift;
+    shift = term_shift(coefficient, n);
+    if (shift < 0) begin
+      return 32'd0;
+    end
+    else if (coefficient < 0) begin
+      return ~(value << shift);
+    end
+    else begin
+      return value << shift;
+    end
+  endfunction
+
+  // inverted terms of one output, each short of one
+  function automatic int inverted_terms(input int c0, input int c1, input int c2, input int c3);
+    int count;
+    count = 0;
+    for (int n = 0; n < 4; n++) begin
+      count = count + (((c0 < 0) && (term_shift(c0, n) >= 0)) ? 1 : 0);
+      count = count + (((c1 < 0) && (term_shift(c1, n) >= 0)) ? 1 : 0);
+      count = count + (((c2 < 0) && (term_shift(c2, n) >= 0)) ? 1 : 0);
+      count = count + (((c3 < 0) && (term_shift(c3, n) >= 0)) ? 1 : 0);
+    end
+    return count;
+  endfunction
+
+  function automatic int odd_correction(input int j);
+    return inverted_terms(odd_coefficient(j, 0), odd_coefficient(j, 1), odd_coefficient(j, 2), odd_coefficient(j, 3));
+  endfunction
+
+  function automatic int even_correction(input int j);
+    return inverted_terms(even_coefficient(j, 0), even_coefficient(j, 1), even_coefficient(j, 2), even_coefficient(j, 3));
+  endfunction
+
+  function automatic logic [31:0] sum3(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [31:0] carry3(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // sixteen terms, packed, to a sum word (upper half) and a carry word, six adder rows
+  function automatic logic [63:0] carry_save(input logic [511:0] terms);
+    logic [31:0] first [11];
+    logic [31:0] second [8];
+    logic [31:0] third [6];
+    logic [31:0] fourth [4];
+    logic [31:0] fifth [3];
+    for (int g = 0; g < 5; g++) begin
+      first[2*g] = sum3(terms[32*(3*g) +: 32], terms[32*(3*g + 1) +: 32], terms[32*(3*g + 2) +: 32]);
+      first[2*g + 1] = carry3(terms[32*(3*g) +: 32], terms[32*(3*g + 1) +: 32], terms[32*(3*g + 2) +: 32]);
+    end
+    first[10] = terms[511:480];
+    for (int g = 0; g < 3; g++) begin
+      second[2*g] = sum3(first[3*g], first[3*g + 1], first[3*g + 2]);
+      second[2*g + 1] = carry3(first[3*g], first[3*g + 1], first[3*g + 2]);
+    end
+    second[6] = first[9];
+    second[7] = first[10];
+    for (int g = 0; g < 2; g++) begin
+      third[2*g] = sum3(second[3*g], second[3*g + 1], second[3*g + 2]);
+      third[2*g + 1] = carry3(second[3*g], second[3*g + 1], second[3*g + 2]);
+    end
+    third[4] = second[6];
+    third[5] = second[7];
+    for (int g = 0; g < 2; g++) begin
+      fourth[2*g] = sum3(third[3*g], third[3*g + 1], third[3*g + 2]);
+      fourth[2*g + 1] = carry3(third[3*g], third[3*g + 1], third[3*g + 2]);
+    end
+    fifth[0] = sum3(fourth[0], fourth[1], fourth[2]);
+    fifth[1] = carry3(fourth[0], fourth[1], fourth[2]);
+    fifth[2] = fourth[3];
+    return {sum3(fifth[0], fifth[1], fifth[2]), carry3(fifth[0], fifth[1], fifth[2])};
+  endfunction
+
+  // even half plus or minus odd half plus a constant, as a sum and a carry word
+  function automatic logic [63:0] combine(input logic [31:0] even_sum, input logic [31:0] even_carry,
+                                          input logic [31:0] odd_sum, input logic [31:0] odd_carry,
+                                          input logic subtract, input logic [31:0] constant);
+    logic [31:0] odd_first;
+    logic [31:0] odd_second;
+    logic [31:0] sum_word;
+    logic [31:0] carry_word;
+    logic [31:0] next_sum;
+    logic [31:0] next_carry;
+    odd_first = subtract ? ~odd_sum : odd_sum;
+    odd_second = subtract ? ~odd_carry : odd_carry;
+    sum_word = sum3(even_sum, even_carry, odd_first);
+    carry_word = carry3(even_sum, even_carry, odd_first);
+    next_sum = sum3(sum_word, carry_word, odd_second);
+    next_carry = carry3(sum_word, carry_word, odd_second);
+    return {sum3(next_sum, next_carry, constant), carry3(next_sum, next_carry, constant)};
+  endfunction
+
   // TRANSPOSE BUFFER STATE
   // Slots take the three buffers in turn. The column side fills one buffer while
   // the row side empties another, and the third hides the fill latency.
@@ -99,8 +257,8 @@ module dct_inverse #(
   end
 
   // COLUMN TRANSFORM
-  logic               column_valid [5];
-  logic [4:0]         column_tag [5];  // buffer and column
+  logic               column_valid [4];
+  logic [4:0]         column_tag [4];  // buffer and column
   logic [127:0]       column_word;
   logic signed [15:0] column_in [8];
 
@@ -108,13 +266,13 @@ module dct_inverse #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < 5; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         column_valid[stage] <= 1'b0;
       end
     end
     else begin
       column_valid[0] <= return_valid[2] | second_valid;
-      for (int stage = 1; stage < 5; stage++) begin
+      for (int stage = 1; stage < 4; stage++) begin
         column_valid[stage] <= column_valid[stage - 1];
       end
     end
@@ -122,7 +280,7 @@ module dct_inverse #(
 
   always_ff @(posedge clk) begin
     column_tag[0] <= second_valid ? {second_tag, 1'b1} : {return_tag[2], 1'b0};
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 4; stage++) begin
       column_tag[stage] <= column_tag[stage - 1];
     end
   end
@@ -136,84 +294,71 @@ module dct_inverse #(
     .gated_clk   (column_clock)
   );
 
-  // The column select gets its own stage ahead of the multipliers.
+  // The column select gets its own stage ahead of the adder trees.
   always_ff @(posedge column_clock) begin
     for (int v = 0; v < 8; v++) begin
       column_in[v] <= column_word[16*v +: 16];
     end
   end
 
-  // Even-odd decomposition: the odd inputs give the odd halves from 16 products,
-  // the even inputs the even halves from four products and a butterfly.
-  logic signed [16:0] column_flat_input [2];     // G0 + G4, G0 - G4
-  logic signed [22:0] column_times_89 [4];       // inputs 1, 3, 5, 7
-  logic signed [22:0] column_times_75 [4];
-  logic signed [22:0] column_times_50 [4];
-  logic signed [22:0] column_times_18 [4];
-  logic signed [22:0] column_times_83 [2];       // inputs 2, 6
-  logic signed [22:0] column_times_36 [2];
-  logic signed [16:0] column_flat [2];
-  logic signed [23:0] column_rotate [2];
-  logic signed [23:0] column_odd_first [4];
-  logic signed [23:0] column_odd_second [4];
-  logic signed [23:0] column_even [4];
-  logic signed [23:0] column_odd [4];
+  // The even and odd halves are each kept as a sum word and a carry word, so the
+  // products and their sums take no carry chain. The final carry chain is split at
+  // bit 12 over two stages.
+  logic [24:0]        column_even_sum [4];
+  logic [24:0]        column_even_carry [4];
+  logic [24:0]        column_odd_sum [4];
+  logic [24:0]        column_odd_carry [4];
+  logic [5:0]         column_low [8];           // carry out, bits 11 to 7
+  logic [12:0]        column_high_sum [8];
+  logic [12:0]        column_high_carry [8];
   logic signed [17:0] column_result [8];
 
-  // products
+  // halves
   always_ff @(posedge column_clock) begin
-    column_flat_input[0] <= 17'(column_in[0]) + 17'(column_in[4]);
-    column_flat_input[1] <= 17'(column_in[0]) - 17'(column_in[4]);
-    for (int k = 0; k < 4; k++) begin
-      column_times_89[k] <= 23'(column_in[2*k + 1] * 89);
-      column_times_75[k] <= 23'(column_in[2*k + 1] * 75);
-      column_times_50[k] <= 23'(column_in[2*k + 1] * 50);
-      column_times_18[k] <= 23'(column_in[2*k + 1] * 18);
+    for (int j = 0; j < 4; j++) begin
+      logic [511:0] even_terms;
+      logic [511:0] odd_terms;
+      logic [63:0] even_pair;
+      logic [63:0] odd_pair;
+      for (int k = 0; k < 4; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          even_terms[32*(4*k + n) +: 32] = term(32'(column_in[2*k]), even_coefficient(j, k), n);
+          odd_terms[32*(4*k + n) +: 32] = term(32'(column_in[2*k + 1]), odd_coefficient(j, k), n);
+        end
+      end
+      even_pair = carry_save(even_terms);
+      odd_pair = carry_save(odd_terms);
+      column_even_sum[j] <= even_pair[56:32];
+      column_even_carry[j] <= even_pair[24:0];
+      column_odd_sum[j] <= odd_pair[56:32];
+      column_odd_carry[j] <= odd_pair[24:0];
     end
-    for (int k = 0; k < 2; k++) begin
-      column_times_83[k] <= 23'(column_in[4*k + 2] * 83);
-      column_times_36[k] <= 23'(column_in[4*k + 2] * 36);
+  end
+
+  // outputs, low part
+  always_ff @(posedge column_clock) begin
+    for (int i = 0; i < 8; i++) begin
+      logic [63:0] pair;
+      logic [12:0] low;
+      if (i < 4) begin
+        pair = combine(32'(column_even_sum[i]), 32'(column_even_carry[i]), 32'(column_odd_sum[i]), 32'(column_odd_carry[i]), 1'b0, 32'(64 + even_correction(i) + odd_correction(i)));
+      end
+      else begin
+        pair = combine(32'(column_even_sum[7 - i]), 32'(column_even_carry[7 - i]), 32'(column_odd_sum[7 - i]), 32'(column_odd_carry[7 - i]), 1'b1, 32'(64 + even_correction(7 - i) - odd_correction(7 - i) + 2));
+      end
+      low = {1'b0, pair[43:32]} + {1'b0, pair[11:0]};
+      column_low[i] <= {low[12], low[11:7]};
+      column_high_sum[i] <= pair[56:44];
+      column_high_carry[i] <= pair[24:12];
     end
   end
 
-  // pairwise sums
+  // outputs, high part
   always_ff @(posedge column_clock) begin
-    column_flat[0] <= column_flat_input[0];
-    column_flat[1] <= column_flat_input[1];
-    column_rotate[0] <= column_times_83[0] + column_times_36[1];
-    column_rotate[1] <= column_times_36[0] - column_times_83[1];
-    column_odd_first[0] <= column_times_89[0] + column_times_75[1];
-    column_odd_second[0] <= column_times_50[2] + column_times_18[3];
-    column_odd_first[1] <= column_times_75[0] - column_times_18[1];
-    column_odd_second[1] <= column_times_89[2] + column_times_50[3];  // subtracted
-    column_odd_first[2] <= column_times_50[0] - column_times_89[1];
-    column_odd_second[2] <= column_times_18[2] + column_times_75[3];
-    column_odd_first[3] <= column_times_18[0] - column_times_50[1];
-    column_odd_second[3] <= column_times_75[2] - column_times_89[3];
-  end
-
-  // even and odd halves
-  always_ff @(posedge column_clock) begin
-    column_even[0] <= column_flat[0] * 64 + column_rotate[0] + 24'sd64;
-    column_even[1] <= column_flat[1] * 64 + column_rotate[1] + 24'sd64;
-    column_even[2] <= column_flat[1] * 64 - column_rotate[1] + 24'sd64;
-    column_even[3] <= column_flat[0] * 64 - column_rotate[0] + 24'sd64;
-    column_odd[0] <= column_odd_first[0] + column_odd_second[0];
-    column_odd[1] <= column_odd_first[1] - column_odd_second[1];
-    column_odd[2] <= column_odd_first[2] + column_odd_second[2];
-    column_odd[3] <= column_odd_first[3] + column_odd_second[3];
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_column
-    logic signed [26:0] sum;
-    logic signed [26:0] difference;
-
-    assign sum = column_even[i] + column_odd[i];
-    assign difference = column_even[i] - column_odd[i];
-
-    always_ff @(posedge column_clock) begin
-      column_result[i] <= sum[24:7];
-      column_result[7 - i] <= difference[24:7];
+    for (int i = 0; i < 8; i++) begin
+      logic [12:0] high;
+      high = column_high_sum[i] + column_high_carry[i] + 13'(column_low[i][5]);
+      column_result[i] <= {high, column_low[i][4:0]};
     end
   end
 
@@ -230,7 +375,7 @@ module dct_inverse #(
 
       clock_gate u_buffer_gate (
         .clk         (clk),
-        .enable      ((column_write[x] & (column_tag[4][2:0] == 3'(c))) | row_shift[x] | reset),
+        .enable      ((column_write[x] & (column_tag[3][2:0] == 3'(c))) | row_shift[x] | reset),
         .test_enable (scan_en),
         .gated_clk   (buffer_clock)
       );
@@ -249,7 +394,7 @@ module dct_inverse #(
   end
 
   for (genvar x = 0; x < 3; x++) begin : g_buffer
-    assign column_write[x] = column_valid[4] & (column_tag[4][4:3] == 2'(x));
+    assign column_write[x] = column_valid[3] & (column_tag[3][4:3] == 2'(x));
 
     always_ff @(posedge clk) begin
       if (reset || start) begin
@@ -278,8 +423,8 @@ module dct_inverse #(
   // ROW SIDE
   // Every row register moves only when the estimate register can take a new row,
   // so back-pressure stops the row transform without losing data.
-  logic       row_valid [5];
-  logic [5:0] row_tag [5];  // slot and row
+  logic       row_valid [4];
+  logic [5:0] row_tag [4];  // slot and row
 
   assign advance = ~estimate_valid | (estimate_ready & ((LANES == 8) | half));
   assign row_issue = advance & running & (row_slot < 4'd8) & buffer_full[row_buffer];
@@ -307,7 +452,7 @@ module dct_inverse #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < 5; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         row_valid[stage] <= 1'b0;
       end
       estimate_valid <= 1'b0;
@@ -316,10 +461,10 @@ module dct_inverse #(
     else begin
       if (advance) begin
         row_valid[0] <= row_issue;
-        for (int stage = 1; stage < 5; stage++) begin
+        for (int stage = 1; stage < 4; stage++) begin
           row_valid[stage] <= row_valid[stage - 1];
         end
-        estimate_valid <= row_valid[4];
+        estimate_valid <= row_valid[3];
         half <= 1'b0;
       end
       else if (estimate_valid && estimate_ready) begin
@@ -330,7 +475,7 @@ module dct_inverse #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 0; stage < 5; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         row_tag[stage] <= 6'd0;
       end
       estimate_slot <= 3'd0;
@@ -338,10 +483,10 @@ module dct_inverse #(
     end
     else if (advance) begin
       row_tag[0] <= {row_slot[2:0], row_index};
-      for (int stage = 1; stage < 5; stage++) begin
+      for (int stage = 1; stage < 4; stage++) begin
         row_tag[stage] <= row_tag[stage - 1];
       end
-      {estimate_slot, estimate_row} <= row_tag[4];
+      {estimate_slot, estimate_row} <= row_tag[3];
     end
   end
 
@@ -355,26 +500,21 @@ module dct_inverse #(
     .gated_clk   (row_clock)
   );
 
-  // The buffer select gets its own stage ahead of the multipliers.
+  // The buffer select gets its own stage ahead of the adder trees.
   always_ff @(posedge row_clock) begin
     for (int u = 0; u < 8; u++) begin
       row_in[u] <= matrix[row_buffer][0][u];
     end
   end
 
-  logic signed [18:0] row_flat_input [2];     // Q0 + Q4, Q0 - Q4
-  logic signed [24:0] row_times_89 [4];       // inputs 1, 3, 5, 7
-  logic signed [24:0] row_times_75 [4];
-  logic signed [24:0] row_times_50 [4];
-  logic signed [24:0] row_times_18 [4];
-  logic signed [24:0] row_times_83 [2];       // inputs 2, 6
-  logic signed [24:0] row_times_36 [2];
-  logic signed [18:0] row_flat [2];
-  logic signed [25:0] row_rotate [2];
-  logic signed [25:0] row_odd_first [4];
-  logic signed [25:0] row_odd_second [4];
-  logic signed [25:0] row_even [4];
-  logic signed [25:0] row_odd [4];
+  // Same arithmetic as the columns, with the final carry chain split at bit 13.
+  logic [26:0]        row_even_sum [4];
+  logic [26:0]        row_even_carry [4];
+  logic [26:0]        row_odd_sum [4];
+  logic [26:0]        row_odd_carry [4];
+  logic [4:0]         row_low [8];              // carry out, bits 12 to 9
+  logic [13:0]        row_high_sum [8];
+  logic [13:0]        row_high_carry [8];
   logic signed [19:0] row_result [8];
   logic [9:0]         estimate [8];
 
@@ -390,65 +530,58 @@ module dct_inverse #(
     end
   endfunction
 
-  // products
+  // halves
   always_ff @(posedge row_clock) begin
-    row_flat_input[0] <= 19'(row_in[0]) + 19'(row_in[4]);
-    row_flat_input[1] <= 19'(row_in[0]) - 19'(row_in[4]);
-    for (int k = 0; k < 4; k++) begin
-      row_times_89[k] <= 25'(row_in[2*k + 1] * 89);
-      row_times_75[k] <= 25'(row_in[2*k + 1] * 75);
-      row_times_50[k] <= 25'(row_in[2*k + 1] * 50);
-      row_times_18[k] <= 25'(row_in[2*k + 1] * 18);
-    end
-    for (int k = 0; k < 2; k++) begin
-      row_times_83[k] <= 25'(row_in[4*k + 2] * 83);
-      row_times_36[k] <= 25'(row_in[4*k + 2] * 36);
+    for (int j = 0; j < 4; j++) begin
+      logic [511:0] even_terms;
+      logic [511:0] odd_terms;
+      logic [63:0] even_pair;
+      logic [63:0] odd_pair;
+      for (int k = 0; k < 4; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          even_terms[32*(4*k + n) +: 32] = term(32'(row_in[2*k]), even_coefficient(j, k), n);
+          odd_terms[32*(4*k + n) +: 32] = term(32'(row_in[2*k + 1]), odd_coefficient(j, k), n);
+        end
+      end
+      even_pair = carry_save(even_terms);
+      odd_pair = carry_save(odd_terms);
+      row_even_sum[j] <= even_pair[58:32];
+      row_even_carry[j] <= even_pair[26:0];
+      row_odd_sum[j] <= odd_pair[58:32];
+      row_odd_carry[j] <= odd_pair[26:0];
     end
   end
 
-  // pairwise sums
+  // outputs, low part
   always_ff @(posedge row_clock) begin
-    row_flat[0] <= row_flat_input[0];
-    row_flat[1] <= row_flat_input[1];
-    row_rotate[0] <= row_times_83[0] + row_times_36[1];
-    row_rotate[1] <= row_times_36[0] - row_times_83[1];
-    row_odd_first[0] <= row_times_89[0] + row_times_75[1];
-    row_odd_second[0] <= row_times_50[2] + row_times_18[3];
-    row_odd_first[1] <= row_times_75[0] - row_times_18[1];
-    row_odd_second[1] <= row_times_89[2] + row_times_50[3];  // subtracted
-    row_odd_first[2] <= row_times_50[0] - row_times_89[1];
-    row_odd_second[2] <= row_times_18[2] + row_times_75[3];
-    row_odd_first[3] <= row_times_18[0] - row_times_50[1];
-    row_odd_second[3] <= row_times_75[2] - row_times_89[3];
-  end
-
-  // even and odd halves
-  always_ff @(posedge row_clock) begin
-    row_even[0] <= row_flat[0] * 64 + row_rotate[0] + 26'sd256;
-    row_even[1] <= row_flat[1] * 64 + row_rotate[1] + 26'sd256;
-    row_even[2] <= row_flat[1] * 64 - row_rotate[1] + 26'sd256;
-    row_even[3] <= row_flat[0] * 64 - row_rotate[0] + 26'sd256;
-    row_odd[0] <= row_odd_first[0] + row_odd_second[0];
-    row_odd[1] <= row_odd_first[1] - row_odd_second[1];
-    row_odd[2] <= row_odd_first[2] + row_odd_second[2];
-    row_odd[3] <= row_odd_first[3] + row_odd_second[3];
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : g_row
-    logic signed [28:0] sum;
-    logic signed [28:0] difference;
-
-    assign sum = row_even[j] + row_odd[j];
-    assign difference = row_even[j] - row_odd[j];
-
-    always_ff @(posedge row_clock) begin
-      row_result[j] <= sum[28:9];
-      row_result[7 - j] <= difference[28:9];
+    for (int j = 0; j < 8; j++) begin
+      logic [63:0] pair;
+      logic [13:0] low;
+      if (j < 4) begin
+        pair = combine(32'(row_even_sum[j]), 32'(row_even_carry[j]), 32'(row_odd_sum[j]), 32'(row_odd_carry[j]), 1'b0, 32'(256 + even_correction(j) + odd_correction(j)));
+      end
+      else begin
+        pair = combine(32'(row_even_sum[7 - j]), 32'(row_even_carry[7 - j]), 32'(row_odd_sum[7 - j]), 32'(row_odd_carry[7 - j]), 1'b1, 32'(256 + even_correction(7 - j) - odd_correction(7 - j) + 2));
+      end
+      low = {1'b0, pair[44:32]} + {1'b0, pair[12:0]};
+      row_low[j] <= {low[13], low[12:9]};
+      row_high_sum[j] <= pair[58:45];
+      row_high_carry[j] <= pair[26:13];
     end
+  end
 
-    always_ff @(posedge row_clock) begin
+  // outputs, high part, then clamp
+  always_ff @(posedge row_clock) begin
+    for (int j = 0; j < 8; j++) begin
+      logic [13:0] high;
+      high = row_high_sum[j] + row_high_carry[j] + 14'(row_low[j][4]);
+      row_result[j] <= 20'($signed({high, row_low[j][3:0]}));
+    end
+  end
+
+  always_ff @(posedge row_clock) begin
+    for (int j = 0; j < 8; j++) begin
       estimate[j] <= clamp(row_result[j]);
-      estimate[7 - j] <= clamp(row_result[7 - j]);
     end
   end
 

@@ -17,17 +17,44 @@ module patch_selector (
   logic [3:0]  entry_patch [7];
 
   // Candidates arrive in patch order, so a new entry goes behind every equal one.
-  logic       current_valid [7];
-  logic       goes_before [7];
-  logic       insert_here [7];
-  logic       previous_valid [7];
+  // The compares are registered and the list moves a cycle later. Distances come
+  // at most every fourth cycle, so the list has settled before the next compare.
+  logic        compare_valid;
+  logic        compare_first;
+  logic [25:0] compare_distance;
+  logic [3:0]  compare_patch;
+  logic        compare_buffer;
+  logic        current_valid [7];
+  logic        goes_before [7];
+  logic        insert_here [7];
+  logic        previous_valid [7];
   logic [25:0] previous_distance [7];
-  logic [3:0] previous_patch [7];
+  logic [3:0]  previous_patch [7];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_valid <= 1'b0;
+    end
+    else begin
+      compare_valid <= distance_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (distance_valid) begin
+      compare_first <= (distance_patch == 4'd1);
+      compare_distance <= distance;
+      compare_patch <= distance_patch;
+      compare_buffer <= distance_buffer;
+      for (int index = 0; index < 7; index++) begin
+        goes_before[index] <= ~entry_valid[index] | (distance_patch == 4'd1) | (distance < entry_distance[index]);
+      end
+    end
+  end
 
   always_comb begin
     for (int index = 0; index < 7; index++) begin
-      current_valid[index] = entry_valid[index] & (distance_patch != 4'd1);
-      goes_before[index] = ~current_valid[index] | (distance < entry_distance[index]);
+      current_valid[index] = entry_valid[index] & ~compare_first;
     end
     insert_here[0] = goes_before[0];
     previous_valid[0] = 1'b0;
@@ -47,7 +74,7 @@ module patch_selector (
         entry_valid[index] <= 1'b0;
       end
     end
-    else if (distance_valid) begin
+    else if (compare_valid) begin
       for (int index = 0; index < 7; index++) begin
         if (insert_here[index]) begin
           entry_valid[index] <= 1'b1;
@@ -63,11 +90,11 @@ module patch_selector (
   end
 
   always_ff @(posedge clk) begin
-    if (distance_valid) begin
+    if (compare_valid) begin
       for (int index = 0; index < 7; index++) begin
         if (insert_here[index]) begin
-          entry_distance[index] <= distance;
-          entry_patch[index] <= distance_patch;
+          entry_distance[index] <= compare_distance;
+          entry_patch[index] <= compare_patch;
         end
         else if (goes_before[index]) begin
           entry_distance[index] <= previous_distance[index];
@@ -84,9 +111,9 @@ module patch_selector (
       selection_buffer <= 1'b0;
     end
     else begin
-      selection_valid <= distance_valid & (distance_patch == 4'd15);
-      if (distance_valid) begin
-        selection_buffer <= distance_buffer;
+      selection_valid <= compare_valid & (compare_patch == 4'd15);
+      if (compare_valid) begin
+        selection_buffer <= compare_buffer;
       end
     end
   end

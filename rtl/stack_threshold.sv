@@ -272,10 +272,65 @@ module stack_threshold (
   end
 
   // WRITES
-  assign write_enable = drain_write;
-  assign write_address = {drain_slot[drain_block][2:0], drain_q[1:0]};
-  assign write_data = block[drain_block][drain_slot[drain_block][2:0]];
-  assign done = drain_write & (drain_q == 3'd3) & (drain_slot[drain_block] == 4'd7);
+  // The word select fans out to all 4,096 block bits and C1 sits across the die, so
+  // a write leaves two cycles after its drain slot, still in the write phase: the
+  // first cycle registers a one-hot select, the second the selected word.
+  logic         drain_last;
+  logic         pick_valid;
+  logic [15:0]  pick;
+  logic [4:0]   pick_address;
+  logic         pick_last;
+  logic         word_valid;
+  logic [4:0]   word_address;
+  logic         word_last;
+  logic [255:0] drain_word;
+  logic         word_clock;
+
+  assign drain_last = drain_write & (drain_q == 3'd3) & (drain_slot[drain_block] == 4'd7);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick_last <= 1'b0;
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+    end
+    else begin
+      pick_valid <= drain_write;
+      pick_last <= drain_last;
+      word_valid <= pick_valid;
+      word_last <= pick_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick <= 16'(drain_write) << {drain_block, drain_slot[drain_block][2:0]};
+    pick_address <= {drain_slot[drain_block][2:0], drain_q[1:0]};
+    word_address <= pick_address;
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (pick_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    logic [255:0] selected;
+    selected = '0;
+    for (int x = 0; x < 2; x++) begin
+      for (int s = 0; s < 8; s++) begin
+        selected = selected | ({256{pick[8*x + s]}} & block[x][s]);
+      end
+    end
+    drain_word <= selected;
+  end
+
+  assign write_enable = word_valid;
+  assign write_address = word_address;
+  assign write_data = drain_word;
+  assign done = word_last;
 
   function automatic logic [15:0] saturate(input logic signed [18:0] value);
     if (value > 19'sd32767) begin

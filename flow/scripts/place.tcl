@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] libraries.tcl]
 load_design $build/4_global_place.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
+# Before any parasitics exist, so that no insertion re-estimates the whole scan_en net
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 report_corners "before repair"
 
 # ELECTRICAL REPAIR
-source [file join [file dirname [info script]] scan_enable_tree.tcl]
-estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
