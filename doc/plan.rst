@@ -9,7 +9,8 @@ resets are in the interface document. This document fixes the arithmetic, the pi
 memories, the clocks and the floorplan.
 
 The block is implemented flat as one level, ``bm3d_ht``, on ASAP7 with metal layers M1 to M7,
-at 943 ps (1.06 GHz) at the SS corner.
+at 943 ps (1.06 GHz) at the SS corner. The flow's technology LEF is the kit's without M8, M9, V7
+and V8, and without the layers above M9 (V9 and Pad), which are reached only through M9.
 
 Throughput
 ----------
@@ -416,6 +417,10 @@ allowance of 20% from the scan netlist to routing, at 50% utilization with the m
 
 The growth allowance is an estimate until the first routed run measures it. The outline and
 the feed points are fixed at RTL freeze.
+
+Each SRAM's pins are M4 stubs on its west edge (east when mirrored), reachable only along their
+own M4 track. Every macro therefore stands at the height nearest its planned place, inside the
+core, at which its pins lie on M4 tracks (a multiple of 0.048 um for both macro types).
 
 Pins
 ~~~~

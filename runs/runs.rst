@@ -49,6 +49,44 @@ Runs
      - not routed
      - not run
      - 23,828 (placed, without taps and macros)
+   * - r05
+     - 8576cde
+     - placement, stopped in electrical repair
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not run
+     - not reached
+   * - r06
+     - 1f894a5
+     - clock tree trial on r04's placement
+     - -321.5 (after the tree, before repair)
+     - -112
+     - -139.3 (SS), -123.6 (FF)
+     - not routed
+     - not run
+     - 23,828 (placed)
+   * - r07
+     - 3ddd456
+     - global route (trial)
+     - -126.1 placed, -217.5 after the tree, -226.8 at global route
+     - -40.8, -26.7, -54.7
+     - -116.8 (SS), -101.3 (FF) at global route
+     - 0
+     - not run
+     - 24,249 (placed)
+   * - r08
+     - be67180
+     - placement
+     - -20.9
+     - -0.43
+     - -14.3 (FF, ideal clocks)
+     - not routed
+     - not run
+     - 24,452 (placed)
 
-Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``, ``r04_smaller_netlist.rst``. The placed picture of r04 is
-``r04_placed.png``.
+Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
+``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
+``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``. Placed pictures: ``r04_placed.png``,
+``r08_placed.png``.

@@ -62,10 +62,10 @@ puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site asap7sc7p5t
 
-# The kit's tracks, without the removed layers
+# The kit's tracks, on the layers that the seven-layer technology keeps
 set handle [open $::env(PLATFORM)/openRoad/make_tracks.tcl]
 foreach line [split [read $handle] "\n"] {
-  if {[regexp {\m(M8|M9)\M} $line]} {
+  if {[regexp {^\s*make_tracks\s+(\S+)} $line -> layer] && [[ord::get_db_tech] findLayer $layer] eq "NULL"} {
     continue
   }
   eval $line
@@ -91,8 +91,28 @@ proc macro_by_name {master_pattern name_pattern} {
   return [lindex $found 0]
 }
 
+# The SRAM pins are M4 stubs, reachable only along their M4 track: each macro moves to the nearest height inside
+# the core at which its clock pin, and with it every pin, lies on an M4 track. Off the tracks, the detailed router
+# found no path to the pins of C0 (run r08).
+proc on_pin_track {inst y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lindex [[lindex [[[$inst getMaster] findMTerm clk] getMPins] 0] getGeometry] 0]
+  set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin count step
+  set core [$block getCoreArea]
+  set height [[$inst getMaster] getHeight]
+  set wanted [expr {round($y * $dbu)}]
+  set below [expr {$origin - $offset + $step * int(floor(double($wanted + $offset - $origin) / $step))}]
+  set above [expr {$below + $step}]
+  if {$wanted - $below <= $above - $wanted && $below >= [$core yMin] || $above + $height > [$core yMax]} {
+    return [expr {$below / double($dbu)}]
+  }
+  return [expr {$above / double($dbu)}]
+}
+
 proc place_at {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x [on_pin_track $inst $y]] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 

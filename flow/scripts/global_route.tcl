@@ -14,10 +14,11 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# Setup and electrical repair only. Hold was repaired after the tree; in incremental routing mode each hold buffer
+# reroutes its nets, and hold repair had not ended after 20 minutes at 150,000 cells (run r07).
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 30 -max_passes 3
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -28,11 +28,24 @@ def main(source, target):
     with open(source) as handle:
         lines = handle.readlines()
 
+    # Layers above M9 (V9 and Pad in the kit) are reached only through M9, so they go with it.
+    # Kept, V9 would sit on M7 with no via, and the router's track assignment stops on it (run r08).
+    above = []
+    seen_top = False
+    for name, body in blocks(lines):
+        if name is not None and body[0].startswith("LAYER"):
+            if seen_top:
+                above.append(name)
+            if name == "M9":
+                seen_top = True
+    above_token = re.compile(r"\b(" + "|".join(map(re.escape, above)) + r")\b") if above else None
+
     kept = []
     removed = []
     for name, body in blocks(lines):
         text = "".join(body)
-        if name is not None and (name in REMOVED_LAYERS or TOKEN.search(text)):
+        named_above = above_token is not None and above_token.search(text)
+        if name is not None and (name in REMOVED_LAYERS or name in above or TOKEN.search(text) or named_above):
             removed.append(name)
             continue
         kept.append(text)
@@ -46,7 +59,7 @@ def main(source, target):
         if layer not in removed:
             sys.exit(f"seven_layer: layer {layer} not found in {source}")
     routing = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE ROUTING", result, re.MULTILINE)
-    if routing[:7] != [f"M{number}" for number in range(1, 8)]:
+    if routing != [f"M{number}" for number in range(1, 8)]:
         sys.exit(f"seven_layer: routing layers are {routing}")
 
     with open(target, "w") as handle:

@@ -1,0 +1,48 @@
+Own checks seen failing
+=======================
+
+Each check that the project writes was run once on a bad input. Commands and their last lines,
+from this session's runs.
+
+Floorplan and final database (``flow/scripts/check_floorplan.tcl``), pin fault: one patch pin
+moved to the north edge in the session (``CHECK_FAULT=pin``), on r08's placed database.
+
+.. code-block:: text
+
+   DATABASE=build/r08/5_place.odb TECH_LEF=build/r08/tech.lef CHECK_FAULT=pin \
+     openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+   FAIL: port patch_data[0] is on the north edge, expected west
+   FAIL: port patch_data[0] is on M5, expected M6
+   check_floorplan: 2 failures
+   exit 1
+
+SLVT share, same script (``CHECK_FAULT=slvt`` swaps a third of the LVT cells to SLVT), on r04's
+placed database; without the fault the same database reads 1.59% and passes.
+
+.. code-block:: text
+
+   slvt share: 37.22% of 148381 cells
+   FAIL: SLVT cells are 37.22% of the cells, more than 28%
+   exit 1
+
+Layers above M7 in the GDS (``flow/scripts/check_gds_layers.py``), on a copy of a trial GDS
+with one 2 x 2 um box added on M8 (80/0) in the top cell.
+
+.. code-block:: text
+
+   M8              80/0           1
+   check_gds_layers: FAIL 1 shapes on M8 (80/0)
+   exit 1
+
+Scan shift simulation (``flow/scripts/scan_shift.py``), on copies of the stitched netlist of a
+trial global placement. First, one SI pin reconnected to the ``pclk`` chain's net; second, one
+clock gate's SE tied low, which the trace accepts and only the simulation catches.
+
+.. code-block:: text
+
+   SCAN SHIFT FAIL: chain 8 broken after u_pipeline.u_group_control.second_info[65]$_DFFE_PP_
+   (flop 1273): its output reaches no scan input
+   SCAN SHIFT FAIL: 16 chains, 2174 mismatches, 0 unknown
+
+On the unbroken netlist: ``SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknown``, chains of
+2,130 or 2,131 flops on ``clk`` and 216 on ``pclk``.
