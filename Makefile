@@ -32,7 +32,7 @@ early: $(BUILD)/4_global_place.odb
 # Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: $(BUILD)/7_final.odb gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

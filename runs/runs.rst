@@ -85,8 +85,18 @@ Runs
      - not routed
      - not run
      - 24,452 (placed)
+   * - r09
+     - be67180
+     - detailed routing (first iterations)
+     - -21.5 placed, -47.6 after the tree, -38.8 at global route
+     - -0.4, -0.18, -0.11
+     - -126.9 (SS), -101.7 (FF) at global route
+     - 0
+     - 43,873 router markers after the first iteration
+     - 26,357 (global route)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
-``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``. Placed pictures: ``r04_placed.png``,
+``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``, ``r09_routing.rst``, and
+``own_checks.rst`` for the project's own checks. Placed pictures: ``r04_placed.png``,
 ``r08_placed.png``.

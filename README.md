@@ -11,21 +11,25 @@ the SS corner, by our own Yosys and OpenROAD flow driven by make.
 ![placed layout](runs/r08_placed.png)
 
 The block is **not signed off**. The RTL places within 5% of the period at SS (run r08). The
-clock tree, routing, GDS and the full sign-off run are in progress in this session's flow
-(`make signoff`); `signoff/pending` lists every check that a full run does not pass yet.
+flow is written through GDS and the views (`make signoff`), but no run has finished detailed
+routing yet: run r09 is the first to pass pin access, and the full sign-off run has not been
+made. `signoff/pending` lists every check that a full run does not pass yet.
 
 ## Targets and measured results
 
-Placed figures come from run r08 (RTL and flow of commit be67180). Bench, mutant and coverage
-figures come from sign-off on the RTL of be67180. Nothing here is from a routed design yet.
+Placed figures come from run r08 (RTL and flow of commit be67180), clock-tree and global-route
+figures from run r09 (RTL of be67180, flow of 26e51b3). Bench, mutant and coverage figures come
+from sign-off on the RTL of be67180. Nothing here is from a routed design yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 943 ps, placed WNS no worse than -47 ps (5%) | placed WNS -20.9 ps, TNS -0.43 ns (FF setup clean) | r08, placement, ideal clocks |
 | Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload` |
 | Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload` |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | not judged at placement (ideal clocks) | |
-| Utilization | 50% | 45.2% at placement | r08 |
+| Setup after the clock tree | as above | SS WNS -38.8 ps, TNS -0.11 ns at global route | r09, estimated from global routes |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | SS -126.9 ps, FF -101.7 ps at global route, after 15,408 hold buffers | r09 |
+| Clock skew (`clk`, SS) | port registers within 5% of the mean arrival | 413 to 680 ps over all registers and SRAMs | r09, `reports/cts_clocks.txt` |
+| Utilization | 50% | 45.2% placed (r08), 47.4% at global route (r09) | r08, r09 |
 | Outline | 1.5:1, long side north to south | 238.896 x 358.560 um (1.501) | r08 |
 | Cells | ceiling 100,000, size bar 150,000 | 149,078 synthesized | r08, synthesis |
 | SLVT share | at most 28% | 0.5% | r08 |
@@ -42,19 +46,23 @@ Done:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`)
   and integration notes (`doc/integration.rst`).
 - Bit-exact reference model (`model/`) and the cases it writes (`tests/cases/`).
-- Full-size RTL (`rtl/`, one module per file), LANES 8.
-- Self-checking top-level testbench (`tb/`, ten runs) and a four-state Icarus run
-  (`tests/xcheck/`).
-- Constraints for the `func` and `shift` modes (`constraints/`), the seven-layer set-up and the
-  flow through placement (`flow/`).
+- Full-size RTL (`rtl/`, one module per file), LANES 8, placed within 5% of the period at SS
+  (run r08).
+- Self-checking top-level testbench (`tb/`, ten runs), a four-state Icarus run
+  (`tests/xcheck/`), mutants and coverage in CI.
+- Constraints for the `func` and `shift` modes (`constraints/`) and the flow from the
+  seven-layer set-up to GDS and the hand-off views (`flow/`), with the project's own checks.
 
 Open:
 
-- Timing closure at placement (see the table and `runs/`).
-- Clock tree, routing, fill, GDS, hand-off views and the full sign-off run.
-- The netlist is within the size bar but nearly three times the plan's 50,000 instances.
-- Gate-level simulation, equivalence and crossings have not been run, because they need the
-  routed netlist.
+- A routed database: detailed routing stopped twice in run r08 (`runs/r08_placed_in_budget.rst`);
+  run r09, on the corrected technology and floorplan, passed pin access and had 43,873 router
+  markers after its first iteration (`runs/r09_routing.rst`).
+- Hold after the clock tree: about 100 to 130 ps at SS and FF (runs r08, r09), and a clock
+  spread of 267 ps at SS.
+- The full sign-off run on a routed design, gate-level simulation, equivalence and crossings.
+- RTL freeze, with the outline and feed points measured on a routed design.
+- The netlist is within the size bar but three times the plan's 50,000 instances.
 
 ## Known weaknesses
 
@@ -84,6 +92,9 @@ Open:
   gate; run r06 has the analysis). Repair after the tree covers most of it with some 14,600
   hold buffers (run r08), and a script that delayed the early branches made it worse and was
   dropped.
+- `dct_forward` and `dct_inverse` each hold the same coefficient tables and carry-save helper
+  functions (about 90 lines, found by the duplicate-code scan); one shared package would serve
+  both.
 - The scan shift simulation runs in Verilator, which has two states: an unflushed path shows as
   a mismatch from random initial values, not as an unknown. The Icarus variant
   (`python3 flow/scripts/scan_shift.py NETLIST --simulator icarus`, about 20 minutes) is not
@@ -132,7 +143,7 @@ be a link to a cache folder.
 | `rtl/` | the design |
 | `tb/` | top-level testbench and the behavioural model of the 64x256 SRAM |
 | `model/` | bit-exact reference model and case generator |
-| `tests/` | generated cases and the four-state run |
+| `tests/` | generated cases, the four-state run and the clock gate model of the scan shift simulation |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their Makefile |
 | `signoff/` | sign-off configuration, locked limits and the open items |
