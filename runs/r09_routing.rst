@@ -29,6 +29,20 @@ Areas (standard cells without taps, fill and macros): 24,030 um2 after scan repl
 growth of 9.7% over the scan netlist. Utilization by sign-off's definition (cells, taps and
 macros over the core of 87,188 um2): 47.4% at global route.
 
-Detailed routing: pin access passed for every SRAM pin this time. The first iteration ended
-with 43,873 violations, most of them end-of-line keep-out and spacing on M2 and M3; the router
-then works them down over its later iterations.
+Detailed routing (fourteen threads) finished in 25 minutes at a peak of 25 GB: router markers
+after each iteration 43,873, 7,150, 5,205, 221, 10 and 0. 1,372,233 um of wire and 1,773,787
+vias. Fill and the final database followed at 03:34; the GDS streamed from it has no shape on
+V7, M8, V8 or M9 (``check_gds_layers.py``).
+
+Own checks on the final database: ``check_floorplan.tcl`` clean (utilization 47.38%, outline
+241.056 x 362.880 um, 1.505:1, 16 chains of 32,213 scan flops, strap share 21.9% of the M6 and
+16.9% of the M7 tracks, SLVT 1.25% of 170,883 cells); scan shift simulation on the final netlist
+``SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknown`` (chains of 2,133 or 2,134 flops on
+``clk`` and 216 on ``pclk``; Verilator compile 210 s).
+
+The first version of the floorplan check's chain trace followed at most one buffer between
+stages and reported 14, then 11 chains; hold repair strings up to tens of buffers between two
+stages, and the trace now follows buffers up to 40 deep to the next scan input.
+
+Sign-off was run in groups with ``--only``, each with its own folder under ``build/so``, not as
+one full run; their results stand in ``signoff/pending`` and the README.

@@ -87,12 +87,12 @@ Runs
      - 24,452 (placed)
    * - r09
      - be67180
-     - detailed routing (first iterations)
+     - routed, fill, GDS
      - -21.5 placed, -47.6 after the tree, -38.8 at global route
      - -0.4, -0.18, -0.11
      - -126.9 (SS), -101.7 (FF) at global route
      - 0
-     - 43,873 router markers after the first iteration
+     - 0 router markers (43,873 after the first iteration)
      - 26,357 (global route)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,

@@ -181,42 +181,59 @@ puts "scan: $scan_flops scan flops, $plain other registers"
 if {$plain > 0} {
   fail "$plain registers are not scan flops"
 }
+# The next stage of a chain from a net: the first scan input or the chain's port reached through buffers only,
+# since hold repair puts buffers between stages and the same net may feed functional buffers too.
+proc next_stage {net port} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 40 && [llength $frontier] > 0} {incr depth} {
+    set following {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return [list port $bterm]
+        }
+      }
+      foreach term [$current getITerms] {
+        if {[[$term getMTerm] getName] eq "SI"} {
+          return [list flop [$term getInst]]
+        }
+      }
+      foreach term [$current getITerms] {
+        set master_name [[[$term getInst] getMaster] getName]
+        if {[$term isInputSignal] && [regexp {^(BUF|HB)} $master_name]} {
+          set output [[[$term getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend following $output
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return [list none ""]
+}
 set chains 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port "scan_out\[$chain\]"
   set length 0
   set reached 0
   set seen {}
   while {$net ne "NULL" && $length <= $scan_flops} {
-    set next "NULL"
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] eq "SI"} {
-        set next [[[$term getInst] findITerm QN] getNet]
-        incr length
-        break
-      }
+    lassign [next_stage $net $port] kind object
+    if {$kind eq "port"} {
+      set reached 1
+      break
     }
-    # Hold repair may put buffers between two stages.
-    if {$next eq "NULL"} {
-      foreach term [$net getITerms] {
-        set master_name [[[$term getInst] getMaster] getName]
-        if {[$term isInputSignal] && [regexp {^(BUF|HB)} $master_name]} {
-          set next [[[$term getInst] findITerm Y] getNet]
-          break
-        }
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set reached 1
-      }
-    }
-    if {$reached || $next eq "NULL" || [dict exists $seen $next]} break
-    dict set seen $next 1
-    set net $next
+    if {$kind ne "flop" || [dict exists $seen [$object getName]]} break
+    dict set seen [$object getName] 1
+    incr length
+    set net [[$object findITerm QN] getNet]
   }
   if {$reached && $length > 0} {
     incr chains
+  } else {
+    puts "scan: chain $chain ends after $length flops"
   }
 }
 if {$chains == 0} {

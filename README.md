@@ -8,18 +8,18 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![placed layout](runs/r08_placed.png)
+![placed layout](runs/r09_placed.png)
 
-The block is **not signed off**. The RTL places within 5% of the period at SS (run r08). The
-flow is written through GDS and the views (`make signoff`), but no run has finished detailed
-routing yet: run r09 is the first to pass pin access, and the full sign-off run has not been
-made. `signoff/pending` lists every check that a full run does not pass yet.
+The block is **not signed off**. The RTL places within 5% of the period at SS (run r08), and
+run r09 takes it through detailed routing with no router marker, fill and GDS. The full
+sign-off run has not been made on it: sign-off was run in groups (`--only`), and
+`signoff/pending` lists every check that does not pass yet, hold and clock skew first.
 
 ## Targets and measured results
 
 Placed figures come from run r08 (RTL and flow of commit be67180), clock-tree and global-route
-figures from run r09 (RTL of be67180, flow of 26e51b3). Bench, mutant and coverage figures come
-from sign-off on the RTL of be67180. Nothing here is from a routed design yet.
+and routed figures from run r09 (RTL of be67180, flow of 26e51b3). Bench, mutant and coverage
+figures come from sign-off on the RTL of be67180.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,11 +29,14 @@ from sign-off on the RTL of be67180. Nothing here is from a routed design yet.
 | Setup after the clock tree | as above | SS WNS -38.8 ps, TNS -0.11 ns at global route | r09, estimated from global routes |
 | Hold at SS and FF | >= 0 with 8 ps uncertainty | SS -126.9 ps, FF -101.7 ps at global route, after 15,408 hold buffers | r09 |
 | Clock skew (`clk`, SS) | port registers within 5% of the mean arrival | 413 to 680 ps over all registers and SRAMs | r09, `reports/cts_clocks.txt` |
-| Utilization | 50% | 45.2% placed (r08), 47.4% at global route (r09) | r08, r09 |
-| Outline | 1.5:1, long side north to south | 238.896 x 358.560 um (1.501) | r08 |
+| Utilization | 50% | 45.2% placed (r08), 47.38% routed (r09) | r08, r09, `check_floorplan.tcl` |
+| Routing | no marker, nothing above M7 | 0 router markers after 6 iterations; GDS without V7, M8, V8, M9 | r09 |
+| LVS | clean | passes (sign-off `lvs`, SRAMs as black boxes) | r09, `--only` run |
+| Scan | 16 chains, shift through all | 16 chains, shift simulation passes on the routed netlist | r09 |
+| Outline | 1.5:1, long side north to south | 241.056 x 362.880 um (1.505) | r08, r09 |
 | Cells | ceiling 100,000, size bar 150,000 | 149,078 synthesized | r08, synthesis |
-| SLVT share | at most 28% | 0.5% | r08 |
-| Strap share of M6 and M7 tracks | at most 30% each | 22.0% (M6), 17.1% (M7) | floorplan check |
+| SLVT share | at most 28% | 0.5% placed (r08), 1.25% routed (r09) | r08, r09 |
+| Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | r09, `check_floorplan.tcl` |
 | Static IR drop | at most 2.5% per rail | not run | |
 | Layers | M1 to M7 only | technology LEF without M8, M9, V7, V8 and the V9 and Pad above them | set-up script |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 caught (five survivors, see below) | sign-off mutants on be67180 |
@@ -55,13 +58,12 @@ Done:
 
 Open:
 
-- A routed database: detailed routing stopped twice in run r08 (`runs/r08_placed_in_budget.rst`);
-  run r09, on the corrected technology and floorplan, passed pin access and had 43,873 router
-  markers after its first iteration (`runs/r09_routing.rst`).
-- Hold after the clock tree: about 100 to 130 ps at SS and FF (runs r08, r09), and a clock
-  spread of 267 ps at SS.
-- The full sign-off run on a routed design, gate-level simulation, equivalence and crossings.
-- RTL freeze, with the outline and feed points measured on a routed design.
+- Hold after the clock tree: about 100 to 130 ps at SS and FF at global route (runs r08, r09),
+  and a clock spread of 267 ps at SS, so the port registers are not within 5% of the mean.
+- The full sign-off run on the routed design (run in groups so far; see `signoff/pending`),
+  gate-level simulation and the remaining crossing and structure entries.
+- RTL freeze: the outline for 50% utilization and its feed points are measured (run r09,
+  `doc/plan.rst`) but not locked, since hold and the full run are still open.
 - The netlist is within the size bar but three times the plan's 50,000 instances.
 
 ## Known weaknesses
