@@ -46,3 +46,10 @@ stages, and the trace now follows buffers up to 40 deep to the next scan input.
 
 Sign-off was run in groups with ``--only``, each with its own folder under ``build/so``, not as
 one full run; their results stand in ``signoff/pending`` and the README.
+
+First sign-off figures on the routed database (groups run with ``--only`` under ``build/so``):
+placement, antenna (the kit has no antenna rules), equiv (compared with scan held off), lvs
+(SRAMs as black boxes), size and power pass. Timing, func mode with extracted parasitics: hold
+-70.1 ps at FF and -84.9 ps at TT; max slew 2.04 ns at the inputs of the scan enable trunk
+buffers against 0.32 ns. The SS corner, drc, routing, grid, ir, rtl and gatesim had not
+reported when this record was written.

@@ -27,7 +27,8 @@ figures come from sign-off on the RTL of be67180.
 | Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload` |
 | Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload` |
 | Setup after the clock tree | as above | SS WNS -38.8 ps, TNS -0.11 ns at global route | r09, estimated from global routes |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | SS -126.9 ps, FF -101.7 ps at global route, after 15,408 hold buffers | r09 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | SS -126.9 ps, FF -101.7 ps at global route, after 15,408 hold buffers; routed and extracted: FF -70.1 ps, TT -84.9 ps (func), SS not yet reported | r09; sign-off timing group |
+| Slew | Liberty and SDC limits | 2.04 ns at the scan enable trunk buffers' inputs against 0.32 ns (func, FF) | r09; sign-off timing group |
 | Clock skew (`clk`, SS) | port registers within 5% of the mean arrival | 413 to 680 ps over all registers and SRAMs | r09, `reports/cts_clocks.txt` |
 | Utilization | 50% | 45.2% placed (r08), 47.38% routed (r09) | r08, r09, `check_floorplan.tcl` |
 | Routing | no marker, nothing above M7 | 0 router markers after 6 iterations; GDS without V7, M8, V8, M9 | r09 |
@@ -94,6 +95,9 @@ Open:
   gate; run r06 has the analysis). Repair after the tree covers most of it with some 14,600
   hold buffers (run r08), and a script that delayed the early branches made it worse and was
   dropped.
+- The scan enable tree ends in 26 trunk buffers that the port drives directly across the die:
+  since `scan_en` is held at 0 in `func`, electrical repair left that net alone, and its slew
+  is 2.04 ns (run r09). The tree needs a root level.
 - `dct_forward` and `dct_inverse` each hold the same coefficient tables and carry-save helper
   functions (about 90 lines, found by the duplicate-code scan); one shared package would serve
   both.
