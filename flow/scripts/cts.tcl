@@ -22,11 +22,15 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none
 repair_clock_nets
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run clk
 
 # SRAMs ON THE REGISTER TREE
 # Each SRAM clock pin joins an ungated net of the register tree, chosen by the clock arrival at its driver:
-# 40 ps before the earliest scan flop that drives the SRAM's inputs, so that its inputs keep their hold time
-# and its read data comes early. Each um from the pin to the driver counts as 2 ps off that target.
+# 40 ps before the earliest scan flop that drives the SRAM's inputs, less the delay of the buffer that the pin gets,
+# so that its inputs keep their hold time and its read data comes early. Each um from the pin to the driver counts
+# as 2 ps off that target.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Arrivals are read from the timer, which computes them on the first query for slack.
@@ -95,6 +99,9 @@ foreach net [$block getNets] {
 }
 puts "ungated clock nets: [llength $candidates]"
 set dbu [$block getDbUnitsPerMicron]
+# The delay of the buffer that each SRAM clock pin gets, in ps at SS, taken off the target arrival of its driver
+set sram_buffer_delay 20.0
+set sram_buffers {}
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] ok pin_x pin_y
@@ -108,7 +115,7 @@ foreach iterm $sram_pins {
   if {$earliest >= 1e9} {
     error "no clocked register drives [$inst getName]"
   }
-  set target [expr {$earliest - 40.0}]
+  set target [expr {$earliest - 40.0 - $sram_buffer_delay}]
   set best ""
   set best_cost 1e18
   foreach candidate $candidates {
@@ -125,15 +132,30 @@ foreach iterm $sram_pins {
     error "no ungated clock net for [$inst getName]"
   }
   lassign $best net time distance
-  $iterm connect $net
-  puts [format "%s clk on %s: driver arrival %.1f ps, %.1f um away; earliest input register %.1f ps" \
-    [$inst getName] [$net getName] $time $distance $earliest]
+  # A buffer of its own beside the SRAM's clock pin: hung on the leaf directly, the pin's 25 fF and the wire to it
+  # slowed the leaf and came 120 to 140 ps after its driver (run r10), which broke the SRAM inputs' 50 ps hold.
+  # It is made in the database: insert_buffer stopped here on the loop's own database edits (EST-0104, run r11).
+  # Detailed placement legalizes it.
+  set buffer_name sram_clock_buffer_[llength $sram_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $buffer_name]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block ${buffer_name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm disconnect
+  $iterm connect $sram_net
+  $sram_net setSigType CLOCK
+  lappend sram_buffers $buffer_name
+  puts [format "%s clk on %s through %s: driver arrival %.1f ps, %.1f um away; earliest input register %.1f ps" \
+    [$inst getName] [$net getName] [$sram_net getName] $time $distance $earliest]
 }
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the SDC measures once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+free_scan_enable
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

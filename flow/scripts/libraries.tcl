@@ -40,6 +40,14 @@ proc load_design {database} {
   apply_dont_use
   set_kit_rc
   read_sdc $::env(SDC_FUNC)
+  free_scan_enable
+}
+
+# The functional SDC holds scan_en at 0. The flow leaves it free, so that repair_design buffers its port net
+# (held constant, the net from the port to the scan enable tree's trunk was left with 2.04 ns of slew, run r09).
+# scan_en has no input delay, so no path from it is timed; sign-off's modes hold it by case analysis.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
 }
 
 # REPORTS
