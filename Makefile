@@ -29,10 +29,11 @@ early: $(BUILD)/4_global_place.odb
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow to GDS and the views, the command's full run, then the project's own checks.
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# Every part runs even when an earlier one fails, and the target fails if any did. --record adds the run to
+# runs/signoff.csv, which is committed with the run's record.
 signoff: $(BUILD)/7_final.odb gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

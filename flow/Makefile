@@ -116,7 +116,7 @@ $(BUILD)/5_place.odb: $(BUILD)/place.stamp
 	$(PYTHON_EXE) $(SCRIPTS)/save_image.py $(BUILD)/5_place.def $(BUILD)/5_place.png
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_report.tcl,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/clock_report.tcl,)
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
