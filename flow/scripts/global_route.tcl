@@ -14,14 +14,12 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # TIMING REPAIR ON GLOBAL ROUTES
-# Electrical, setup, then hold on the routes' parasitics. In incremental routing mode each hold buffer reroutes its
-# nets: with 13,000 endpoints short after a coarse tree, hold repair had not ended after 20 minutes at 150,000 cells
-# (run r07). Once the tree is balanced (clock_balance.tcl) and hold was repaired after it, only what the routes'
-# parasitics add is left here, bounded to 2% of the cells in buffers.
+# Setup and electrical repair only. Hold was repaired after the tree; in incremental routing mode each hold buffer
+# reroutes the dirty nets: hold repair had not ended after 20 minutes at 150,000 cells (run r07), and on run r11,
+# with 3,763 endpoints short, its progress table showed no row past the first after 10 minutes.
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 30 -max_passes 3
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
