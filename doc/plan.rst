@@ -418,15 +418,19 @@ allowance of 20% from the scan netlist to routing, at 50% utilization with the m
 The growth allowance is an estimate until the first routed run measures it. The outline and
 the feed points are fixed at RTL freeze.
 
-Measured on the first routed run (r09, RTL be67180): the synthesized cell area with scan flops
-is 24,030 um2 (3_scan), the routed database holds 26,357 um2 of standard cells after the clock
-tree and 15,408 hold buffers, a growth of 9.7%, and utilization by sign-off's definition (cells,
-taps and macros over the core) is 47.4% on the 241.056 x 362.880 um die. The outline that gives
-50% with the same cells, taps and macros is 235.116 x 352.890 um (1.501:1, long side north to
-south, core 234.684 x 352.350 um), with the feed points on the same grid: VDD at
-(10 + 40i, 20 + 40j) um and VSS at (30 + 40i, 20 + 40j) um for i = 0 to 5 and j = 0 to 8, 54
-points each. These figures are not yet locked: RTL freeze waits for the full sign-off run and
-the hold closure.
+RTL freeze, declared at commit be67180 (figures of run r11, computed by
+``flow/scripts/freeze_outline.tcl`` from the scan database and the final database): the
+synthesized cell area with scan flops is 24,029.7 um2 (``3_scan.odb``); the routed design holds
+27,251.1 um2 of standard cells without fill, after the clock tree with its 4,103 balance buffers,
+18,546 hold buffers and repair, a growth of 13.4%; utilization by sign-off's definition
+(standard cells, 301.4 um2 of taps and 14,651.3 um2 of macros over the core) is 48.41% on the
+241.056 x 362.880 um die. The outline that gives 50% with the same cells, taps and macros is
+237.654 x 356.400 um (1.500:1, long side north to south; core 237.222 x 355.860 um on the
+placement grid, 49.99%), with the feed points on the same grid: VDD at (10 + 40i, 20 + 40j) um
+and VSS at (30 + 40i, 20 + 40j) um for i = 0 to 5 and j = 0 to 8, 54 points each. The first
+routed run (r09) gave 24,030 um2, 9.7% and 235.116 x 352.620 um before the clock balance
+buffers. These figures go into the locked limits with the freeze; the limits file is not
+edited by this project.
 
 Each SRAM's pins are M4 stubs on its west edge (east when mirrored), reachable only along their
 own M4 track. Every macro therefore stands at the height nearest its planned place, inside the

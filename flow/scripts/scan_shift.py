@@ -388,8 +388,10 @@ def simulate(args, files, work):
     sources = [testbench, os.path.join(work, "netlist.v")] + files
     if args.simulator == "verilator":
         binary = os.path.join(work, "obj", "scan_shift")
-        # The run takes a second, so the optimizations that take most of the compile time are off.
-        build = ["verilator", "--binary", "-j", str(args.threads), "-fno-dfg", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
+        # The run takes a second, so the optimizations that take most of the compile time are off. Gate
+        # optimization is off too: on run r11's netlist it stopped Verilator 5.046 with an internal error
+        # (V3Gate.cpp:968, "Consumer doesn't match lhs of assign") on the SRAM model's array.
+        build = ["verilator", "--binary", "-j", str(args.threads), "-fno-dfg", "-fno-gate", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
                  "--top-module", "scan_shift_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                  "--x-assign", "unique", "--x-initial", "unique",
                  "--Mdir", os.path.join(work, "obj"), "-o", "scan_shift"] + sources
