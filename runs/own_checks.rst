@@ -46,3 +46,8 @@ clock gate's SE tied low, which the trace accepts and only the simulation catche
 
 On the unbroken netlist: ``SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknown``, chains of
 2,130 or 2,131 flops on ``clk`` and 216 on ``pclk``.
+
+These failing runs were made before the simulation compiled with ``-fno-gate`` (added for run
+r11, where Verilator 5.046 stopped with an internal error on the SRAM model); the flag changes
+only Verilator's optimization, not what the script compares, and the failing cases were not
+run again with it.

@@ -122,11 +122,22 @@ database. It takes about 20 minutes on 15 cores.
 `make signoff` rebuilds from a clean checkout to GDS (synthesis, floorplan, scan, placement,
 clock tree, global and detailed routing, fill, GDS), writes the hand-off views
 (`build/flow/views/`: GDS, LEF, Liberty at SS and FF each from its own session, netlist, SPEF,
-SDC of each mode), runs the full `signoff run`, and then the project's own checks:
+SDC of each mode), runs the full `signoff run` with `--record` (which adds the run to
+`runs/signoff.csv`), and then the project's own checks:
 `check_floorplan.tcl` on the final database (utilization, outline, pins, macros, chains, strap
 share, SLVT share), `check_gds_layers.py` (no shape on M8, M9, V7 or V8) and the scan shift
 simulation through all 16 chains (`flow/scripts/scan_shift.py`). Each own check was seen to fail
 on a bad input (`runs/own_checks.rst`).
+
+Times of run r11's stages (`runs/r11_balanced_tree.rst`): synthesis 4 minutes, floorplan to
+global placement 3, placement 8, clock tree with balancing and hold repair 28 (8 threads),
+global route and repair 9, detailed routing 20 (14 threads, peak 25.5 GB), fill and final
+database 1.5, GDS 1, views @VIEWS_MIN@; the full sign-off run @SO_MIN@ minutes at 14 jobs (peak
+@SO_MEM@ GB resident in its own process). `make signoff` has not been timed in one piece from a
+clean checkout; from these stages it takes about @TOTAL_MIN@ minutes.
+
+`flow/scripts/freeze_outline.tcl` gives the RTL freeze figures from a final database and the
+scan netlist's area (see its header).
 
 Single stages: `make place`, `make cts`, `make global_route`, `make route`, `make final`,
 `make gds`, `make views`, `make scan-sim`, `make coverage`, `make xcheck`, `make early`. Every
