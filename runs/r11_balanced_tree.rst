@@ -42,3 +42,22 @@ What is left after the tree, from its path reports:
   the global routes).
 - Hold repair on the global routes reroutes after every buffer and was taken out (commit
   96fe5ee); hold is repaired only after the tree.
+
+Detailed routing (fourteen threads, 07:33 to 07:56): router markers after each iteration
+43,469, 7,239, 5,310, 240, 9 and 0; 1,823,197 vias; 19 minutes 38 seconds at a peak of
+25.5 GB. Fill and the final database followed at 07:57, the GDS at 07:58, the hand-off views
+(GDS, LEF, Liberty at SS and FF each in its own session, netlist, SPEF, SDC of both modes) by
+08:08.
+
+Own checks on the final database (``make own-checks BUILD=build/r11``):
+``check_floorplan.tcl`` clean (utilization 48.41%, outline 241.056 x 362.880 um, 1.505:1,
+16 chains of 32,213 scan flops, strap share 21.9% of the M6 and 16.9% of the M7 tracks, SLVT
+1.12% of 179,107 cells); ``check_gds_layers.py``: no shape on V7, M8, V8 or M9. The scan shift
+simulation first stopped with a Verilator internal error (V3Gate.cpp:968) on the SRAM model;
+compiled with ``-fno-gate`` it passes: ``SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknown``
+(chains of 2,133 or 2,134 flops on ``clk`` and 216 on ``pclk``; compile 716 s, run 58 s).
+
+RTL freeze figures (``freeze_outline.tcl``): scan netlist 24,029.7 um2 of standard cells,
+routed 27,251.1 um2 without fill (13.4% growth), 50% outline 237.654 x 356.400 um.
+
+The full sign-off run on this database is ``r11_signoff.rst``.

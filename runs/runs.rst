@@ -94,9 +94,28 @@ Runs
      - 0
      - 0 router markers (43,873 after the first iteration)
      - 26,357 (global route)
+   * - r10
+     - be67180
+     - clock tree (stopped in hold repair)
+     - -21.5 placed, -137.2 after the tree
+     - -0.15, -19.7
+     - -138.5 (SS), -136.5 (FF) after the tree, before repair
+     - not routed
+     - not run
+     - not measured
+   * - r11
+     - be67180
+     - routed, fill, GDS, full sign-off
+     - -19.7 placed, -201.7 after the tree, -32.2 at global route, -75.6 routed and extracted (sign-off)
+     - -0.33, -0.36, -0.04, -0.4 (sign-off, 21 endpoints)
+     - -57.0 (SS), -63.0 (FF) at global route; sign-off -59.6 (SS), -57.7 (TT), -54.2 (FF)
+     - 0
+     - 0 router markers (43,469 after the first); sign-off drc passes
+     - 27,251 (routed, without fill)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
-``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``, ``r09_routing.rst``, and
-``own_checks.rst`` for the project's own checks. Placed pictures: ``r04_placed.png``,
-``r08_placed.png``.
+``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``, ``r09_routing.rst``,
+``r09_full_signoff.rst``, ``r10_clock_balance.rst``, ``r11_balanced_tree.rst``,
+``r11_signoff.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
+``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``.

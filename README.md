@@ -8,40 +8,50 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![placed layout](runs/r09_placed.png)
+![placed layout](runs/r11_placed.png)
 
-The block is **not signed off**. The RTL places within 5% of the period at SS (run r08), and
-run r09 takes it through detailed routing with no router marker, fill and GDS. The full
-sign-off run has not been made on it: sign-off was run in groups (`--only`), and
-`signoff/pending` lists every check that does not pass yet, hold and clock skew first.
+The block is **not signed off**. Run r11 (RTL of commit be67180, flow of commit 96fe5ee) is
+routed with no router marker, filled and streamed to GDS, and the full sign-off run on it, both
+modes and all corners, is recorded in `runs/signoff.csv` and `runs/r11_signoff.rst`: its
+verdict is SIGNOFF FAIL, with 24 checks passed, slack, clocks and electrical open (listed), and rtl and record failing only on their pending rows from before the run, which are now removed. Every check that misses is listed in `signoff/pending` with its figure and
+cause; hold leads.
+
+**RTL freeze** is declared at commit be67180: the RTL (`rtl/`) has not changed since that
+commit, and later RTL changes need a reason from a report, a review or a failing test. The
+freeze figures are in `doc/plan.rst` (section Outline): synthesized area with scan flops
+24,029.7 um2, growth to the routed design 13.4%, and the 50% outline 237.654 x 356.400 um (1.500:1) with its
+VDD and VSS feed points. They are not yet in the locked limits file, which this project does
+not edit.
 
 ## Targets and measured results
 
-Placed figures come from run r08 (RTL and flow of commit be67180), clock-tree and global-route
-and routed figures from run r09 (RTL of be67180, flow of 26e51b3). Bench, mutant and coverage
-figures come from sign-off on the RTL of be67180.
+Placed, clock-tree, global-route and routed figures come from run r11 (RTL of commit be67180,
+flow of commit 96fe5ee, `runs/r11_balanced_tree.rst`). Sign-off figures come from the full run
+on r11's final database (`runs/r11_signoff.rst`, `runs/signoff.csv`), which also ran the bench,
+mutants and coverage on the same RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, placed WNS no worse than -47 ps (5%) | placed WNS -20.9 ps, TNS -0.43 ns (FF setup clean) | r08, placement, ideal clocks |
-| Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload` |
-| Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload` |
-| Setup after the clock tree | as above | SS WNS -38.8 ps, TNS -0.11 ns at global route | r09, estimated from global routes |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | SS -126.9 ps, FF -101.7 ps at global route, after 15,408 hold buffers; routed and extracted: FF -70.1 ps, TT -84.9 ps (func), SS not yet reported | r09; sign-off timing group |
-| Slew | Liberty and SDC limits | 2.04 ns at the scan enable trunk buffers' inputs against 0.32 ns (func, FF) | r09; sign-off timing group |
-| Clock skew (`clk`, SS) | port registers within 5% of the mean arrival | 413 to 680 ps over all registers and SRAMs | r09, `reports/cts_clocks.txt` |
-| Utilization | 50% | 45.2% placed (r08), 47.38% routed (r09) | r08, r09, `check_floorplan.tcl` |
-| Routing | no marker, nothing above M7 | 0 router markers after 6 iterations; GDS without V7, M8, V8, M9 | r09 |
-| LVS | clean | passes (sign-off `lvs`, SRAMs as black boxes) | r09, `--only` run |
-| Scan | 16 chains, shift through all | 16 chains, shift simulation passes on the routed netlist | r09 |
-| Outline | 1.5:1, long side north to south | 241.056 x 362.880 um (1.505) | r08, r09 |
-| Cells | ceiling 100,000, size bar 150,000 | 149,078 synthesized | r08, synthesis |
-| SLVT share | at most 28% | 0.5% placed (r08), 1.25% routed (r09) | r08, r09 |
-| Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | r09, `check_floorplan.tcl` |
-| Static IR drop | at most 2.5% per rail | not run | |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, placed WNS no worse than -47 ps (5%) | placed WNS -19.7 ps, TNS -0.33 ns; routed and extracted SS -75.6 ps, 21 endpoints, TNS -0.40 ns (FF and TT clean) | r11 placement (ideal clocks); sign-off slack |
+| Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload`, full run r11 |
+| Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload`, full run r11 |
+| Hold at every corner | >= 0 with 8 ps uncertainty | SS -59.6 ps (635 endpoints), TT -57.7 ps (1,580), FF -54.2 ps (3,092), func and shift alike; 18,546 hold buffers after the tree | sign-off slack, r11 |
+| Clocks | port registers within 5% of the period of the mean; clock-pin slew at TT at most 60 ps | port registers within the bar at every corner; clock-pin slew 84.9 ps at TT at 43 of 32,213 pins | sign-off clocks, r11 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | every port buffered; max slew over 0.32 ns at 281 pins at SS (16 TT, 11 FF), worst 1.45 ns on the `scan_mode` buffer tree, 243 below 0.4 ns | sign-off electrical, r11 |
+| Utilization | 50% | 45.39% placed, 48.41% routed | r11, `check_floorplan.tcl` |
+| Routing | no marker, nothing above M7 | 0 router markers after 6 iterations (43,469 after the first); GDS without V7, M8, V8, M9; sign-off routing passes (0 opens, shorts or rule violations, 1,379,652 um of wire, 1,823,197 vias) | r11; `check_gds_layers.py`; sign-off routing |
+| DRC and LVS | clean | drc passes (the deck on 185 of the die's 925 windows); lvs passes (SRAMs as black boxes; ASAP7 has no LVS deck, so wires were traced to pins) | sign-off drc, lvs, r11 |
+| Equivalence | final netlist equal to the synthesized netlist and to the RTL | equiv passes; rtl passes on every item (its only miss was the stale pending row from r09) | sign-off equiv, rtl, r11 |
+| Gate-level simulation | synthesized and final netlists | passes, 20 of 20 items | sign-off gatesim, r11 |
+| Scan | 16 chains, shift through all | 16 chains of 2,133 or 2,134 flops on `clk` and 216 on `pclk`; shift simulation passes on the final netlist | r11, `scan_shift.py` |
+| Outline | 1.5:1, long side north to south | 241.056 x 362.880 um (1.505); 50% outline at RTL freeze 237.654 x 356.400 um | r11, `freeze_outline.tcl` |
+| Cells | ceiling 100,000, size bar 150,000 | 149,068 (139,374 without buffers and ties) synthesized | sign-off size, r11 |
+| SLVT share | at most 28% | 0.62% placed, 1.12% routed | r11 |
+| Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | r11, `check_floorplan.tcl` |
+| Power and static IR drop | IR drop at most 2.5% per rail | 116.1 mW at TT on the workload (56.6 mW in the SRAMs, 18.9 mW clock); IR drop 1.32% on VDD and 0.77% on VSS (the supplies over their M7 pin shapes) | sign-off power, ir, r11 |
 | Layers | M1 to M7 only | technology LEF without M8, M9, V7, V8 and the V9 and Pad above them | set-up script |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 caught (five survivors, see below) | sign-off mutants on be67180 |
-| Coverage | 90% lines and branches | 99.88% lines, 99.82% branches | sign-off coverage on be67180 |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 caught (five survivors, see below) | sign-off mutants, r11 |
+| Coverage | 90% lines and branches | 99.88% lines, 99.82% branches | sign-off coverage, r11 |
 
 ## Status
 
@@ -50,21 +60,25 @@ Done:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`)
   and integration notes (`doc/integration.rst`).
 - Bit-exact reference model (`model/`) and the cases it writes (`tests/cases/`).
-- Full-size RTL (`rtl/`, one module per file), LANES 8, placed within 5% of the period at SS
-  (run r08).
+- Full-size RTL (`rtl/`, one module per file), LANES 8, frozen at commit be67180.
 - Self-checking top-level testbench (`tb/`, ten runs), a four-state Icarus run
   (`tests/xcheck/`), mutants and coverage in CI.
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow from the
   seven-layer set-up to GDS and the hand-off views (`flow/`), with the project's own checks.
+- The first full sign-off run on a routed design (r11), recorded in `runs/signoff.csv`.
 
-Open:
+Open (each with its figure and cause in `signoff/pending`):
 
-- Hold after the clock tree: about 100 to 130 ps at SS and FF at global route (runs r08, r09),
-  and a clock spread of 267 ps at SS, so the port registers are not within 5% of the mean.
-- The full sign-off run on the routed design (run in groups so far; see `signoff/pending`),
-  gate-level simulation and the remaining crossing and structure entries.
-- RTL freeze: the outline for 50% utilization and its feed points are measured (run r09,
-  `doc/plan.rst`) but not locked, since hold and the full run are still open.
+- Hold (`slack`): -54 to -60 ps at every corner on run r11, 635 to 3,092 endpoints. The
+  balance buffers were sized at SS only, so at FF leaves behind several of them come late; the
+  SRAM clock nets are chosen among late leaves. No ECO stage on the routed database yet.
+- Setup (`slack`): -75.6 ps at SS on 21 endpoints; the five worst are `stack_write_data`
+  registers fed from `stack_threshold`'s pick (the other 16 were not read).
+- Slew (`electrical`): the `scan_mode` buffer tree, held constant in `func`, is never repaired
+  (1.45 ns); 243 pins are between 0.32 and 0.4 ns after routing.
+- Clock-pin slew at TT (`clocks`): 84.9 ps at 43 pins behind the last balance buffers.
+- `make signoff` has not been run in one piece from a clean checkout (see Running).
+- The locked limits do not yet carry the freeze outline and feed points (`doc/plan.rst`).
 - The netlist is within the size bar but three times the plan's 50,000 instances.
 
 ## Known weaknesses
@@ -91,20 +105,25 @@ Open:
   frame whose first group is not at the top) can make the block send wrong rows or stall.
 - The four-state run reads the kit's fakeram_256x128 model through a filter that drops one
   specify line that Icarus cannot parse.
-- The clock tree builder leaves the branches of `clk` up to about 250 ps apart at SS (by clock
-  gate; run r06 has the analysis). Repair after the tree covers most of it with some 14,600
-  hold buffers (run r08), and a script that delayed the early branches made it worse and was
-  dropped.
-- The scan enable tree ends in 26 trunk buffers that the port drives directly across the die:
-  since `scan_en` is held at 0 in `func`, electrical repair left that net alone, and its slew
-  is 2.04 ns (run r09). The tree needs a root level.
-- `dct_forward` and `dct_inverse` each hold the same coefficient tables and carry-save helper
-  functions (about 90 lines, found by the duplicate-code scan); one shared package would serve
-  both.
+- The clock tree: the tree builder balances gated and free branches coarsely, so
+  `clock_balance.tcl` delays early register leaves (4,103 buffers on r11). It leaves the clock
+  gates themselves early, so enable paths lose about 120 ps, and it picks each SRAM's clock
+  net among the late leaves near it, so SRAM inputs miss hold at FF (`runs/r11_balanced_tree.rst`).
+- Hold is repaired only after the tree: in incremental global routing each hold buffer
+  reroutes, and that repair was taken out after it stalled on r11. No ECO stage on the routed
+  database exists yet.
+- `make signoff` has not been run in one piece from a clean checkout; the stage times and
+  peak memory below come from r11's stages, which were restarted twice (see its record).
 - The scan shift simulation runs in Verilator, which has two states: an unflushed path shows as
-  a mismatch from random initial values, not as an unknown. The Icarus variant
+  a mismatch from random initial values, not as an unknown, and it now compiles with
+  Verilator's gate optimization off. The Icarus variant
   (`python3 flow/scripts/scan_shift.py NETLIST --simulator icarus`, about 20 minutes) is not
   part of `make signoff`.
+- `dct_forward` and `dct_inverse` each hold the same coefficient tables and carry-save helper
+  functions (about 90 lines, found by the duplicate-code scan); `freeze_outline.tcl` repeats the
+  area loop of `place.tcl` (10 lines). One shared piece would serve each pair.
+- Sign-off's drc ran the deck on a sample of the die's windows (185 of 925 on r09); IR drop was
+  computed with the supplies over their M7 pin shapes, not with the feed points as sources.
 
 ## Running
 
@@ -132,9 +151,11 @@ on a bad input (`runs/own_checks.rst`).
 Times of run r11's stages (`runs/r11_balanced_tree.rst`): synthesis 4 minutes, floorplan to
 global placement 3, placement 8, clock tree with balancing and hold repair 28 (8 threads),
 global route and repair 9, detailed routing 20 (14 threads, peak 25.5 GB), fill and final
-database 1.5, GDS 1, views @VIEWS_MIN@; the full sign-off run @SO_MIN@ minutes at 14 jobs (peak
-@SO_MEM@ GB resident in its own process). `make signoff` has not been timed in one piece from a
-clean checkout; from these stages it takes about @TOTAL_MIN@ minutes.
+database 1.5, GDS 1, views 10; the full sign-off run 119 minutes at 14 jobs (largest process
+20.8 GB resident, by `/usr/bin/time -v`); own checks about 15 (the scan shift simulation's
+compile takes 12). r11 ran as these stages with `BUILD=build/r11`, and the sign-off run read it
+through `build/flow`. `make signoff` has not been timed in one piece from a clean checkout;
+from these stages it takes about 235 minutes.
 
 `flow/scripts/freeze_outline.tcl` gives the RTL freeze figures from a final database and the
 scan netlist's area (see its header).
