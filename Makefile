@@ -1,6 +1,8 @@
 include flow/Makefile
 
 SIGNOFF_CONFIG := signoff/bm3d_ht.toml
+# Jobs of the full sign-off run (r11 ran it at 14)
+SIGNOFF_JOBS ?= 14
 CHECKS := build/checks
 
 .PHONY: ci function coverage xcheck cases model-check early signoff own-checks
@@ -33,7 +35,7 @@ early: $(BUILD)/4_global_place.odb
 # runs/signoff.csv, which is committed with the run's record.
 signoff: $(BUILD)/7_final.odb gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

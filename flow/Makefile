@@ -2,7 +2,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Thread counts are pinned, since a stage repeats exactly only at the same count: eight to the clock
+# tree, ROUTE_THREADS from global route on (routing, final database and views).
 NUM_THREADS ?= 8
+ROUTE_THREADS ?= 14
 BUILD ?= build/flow
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -125,19 +128,19 @@ $(BUILD)/global_route.stamp: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(STAGE_COMMON) $(BUILD)/6_cts.odb $(SDC_FUNC) $(SCRIPTS)/global_route.tcl,)
 
 $(BUILD)/7_groute.odb: $(BUILD)/global_route.stamp
-	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
 
 $(BUILD)/detail_route.stamp: $(BUILD)/7_groute.odb FORCE
 	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_groute.odb $(SCRIPTS)/detail_route.tcl,)
 
 $(BUILD)/7_route.odb: $(BUILD)/detail_route.stamp
-	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
 
 $(BUILD)/finish.stamp: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SCRIPTS)/finish.tcl,)
 
 $(BUILD)/7_final.odb: $(BUILD)/finish.stamp
-	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb

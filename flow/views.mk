@@ -1,6 +1,6 @@
 VIEWS := $(BUILD)/views
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-VIEW_SESSION = $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl
+VIEW_SESSION = NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl
 
 .PHONY: gds views check-gds
 
