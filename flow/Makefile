@@ -3,9 +3,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # Thread counts are pinned, since a stage repeats exactly only at the same count: eight to the clock
-# tree, ROUTE_THREADS from global route on (routing, final database and views).
+# tree, ROUTE_THREADS from global route on (routing, final database and views), and the ECO stage's
+# repair session at the count of its trial (run r13).
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 14
+ECO_THREADS ?= 4
 BUILD ?= build/flow
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -43,10 +45,15 @@ TECH_LEF := $(BUILD)/tech.lef
 
 # Target density of global placement in the open core
 PLACE_DENSITY ?= 0.60
+# ECO: the bar of clock-pin slew at SS in ps (sign-off's 60 ps at TT over the TT to SS ratio of r11's worst clock pin,
+# 84.9 to 110.0 ps, less 8 ps), and the hold margin in ps
+CLOCK_SLEW_SS ?= 70
+ECO_HOLD_MARGIN ?= 10
 DIE_WIDTH ?=
 DIE_HEIGHT ?=
 
 export NUM_THREADS BUILD RTL_FILES GROWTH ABC_DELAY PLATFORM SDC_FUNC SDC_SHIFT PLACE_DENSITY DIE_WIDTH DIE_HEIGHT
+export CLOCK_SLEW_SS ECO_HOLD_MARGIN
 export SS_LIBS FF_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS TECH_LEF SEQ_LIB
 export SYNTH_LIBS := $(ABC_LIBS)
 export CELL_LIBS := $(SS_LIBS)
@@ -60,7 +67,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE setup synth floorplan scan global_place place cts global_route route final ci-flow check-floorplan flow-clean
+.PHONY: FORCE setup synth floorplan scan global_place place cts global_route route eco final ci-flow check-floorplan flow-clean
 
 $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(dir $@)
@@ -136,8 +143,24 @@ $(BUILD)/detail_route.stamp: $(BUILD)/7_groute.odb FORCE
 $(BUILD)/7_route.odb: $(BUILD)/detail_route.stamp
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
 
-$(BUILD)/finish.stamp: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SCRIPTS)/finish.tcl,)
+# ECO on the routed database: extraction in a session of its own; repair, legalization and new global routes for
+# the touched nets (eco.tcl); then every wire routed again in detail from the guides, and the extracted timing after
+# it (eco_route.tcl)
+$(BUILD)/eco.stamp: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl,$(CLOCK_SLEW_SS) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/7_eco_groute.odb: $(BUILD)/eco.stamp
+	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/extract.tcl 2>&1 | tee $(BUILD)/logs/7_extract.log
+	NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log
+
+$(BUILD)/eco_route.stamp: $(BUILD)/7_eco_groute.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco_groute.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/clock_slew.tcl,$(CLOCK_SLEW_SS))
+
+$(BUILD)/7_eco.odb: $(BUILD)/eco_route.stamp
+	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/7_eco_route.log
+
+$(BUILD)/finish.stamp: $(BUILD)/7_eco.odb FORCE
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco.odb $(SCRIPTS)/finish.tcl,)
 
 $(BUILD)/7_final.odb: $(BUILD)/finish.stamp
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
@@ -149,6 +172,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_groute.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/7_final.odb
 
 include flow/views.mk

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 set ::clock_tree_built 1
-load_design $build/7_route.odb
+load_design $build/7_eco.odb
 set_propagated_clock [all_clocks]
 
 # FILL
