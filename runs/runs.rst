@@ -112,10 +112,28 @@ Runs
      - 0
      - 0 router markers (43,469 after the first); sign-off drc passes
      - 27,251 (routed, without fill)
+   * - r12
+     - be67180
+     - make signoff in one piece from a clean checkout (commit 0c4f079): GDS, views, full sign-off, own checks; byte for byte r11
+     - as r11
+     - as r11
+     - as r11
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 27,251 (routed, without fill)
+   * - r13
+     - be67180
+     - ECO trial on r11's route: repair, legalization, global routes, detailed route again
+     - -75.6 routed (input), -46.4 after repair (estimates), -25.7 routed again and extracted (flow)
+     - -0.40, -0.05, -0.09
+     - after repair >= 0 (SS, FF); routed and extracted (flow) >= 0 (SS), -4.1 (FF, 4 endpoints)
+     - not reported (incremental global route)
+     - 0 router markers after 8 iterations (45,038 after the first)
+     - about 28,044 (routed, without fill; +793)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
 ``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``, ``r09_routing.rst``,
 ``r09_full_signoff.rst``, ``r10_clock_balance.rst``, ``r11_balanced_tree.rst``,
-``r11_signoff.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
+``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
 ``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``.

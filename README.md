@@ -10,11 +10,21 @@ the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
 ![placed layout](runs/r11_placed.png)
 
-The block is **not signed off**. Run r11 (RTL of commit be67180, flow of commit 96fe5ee) is
-routed with no router marker, filled and streamed to GDS, and the full sign-off run on it, both
-modes and all corners, is recorded in `runs/signoff.csv` and `runs/r11_signoff.rst`: its
-verdict is SIGNOFF FAIL, with 24 checks passed, slack, clocks and electrical open (listed), and rtl and record failing only on their pending rows from before the run, which are now removed. Every check that misses is listed in `signoff/pending` with its figure and
-cause; hold leads.
+The block is **not signed off**. `make signoff` was run in one piece from a clean checkout of
+commit 0c4f079 (run r12, `runs/r12_one_piece.rst`): it rebuilt the design from the RTL of
+commit be67180 to GDS and the hand-off views, ran the full sign-off (both modes, all corners)
+with `--record` and the project's own checks, in 3 h 53 min. It repeated run r11 byte for byte
+(final DEF, netlist and GDS). The sign-off verdict is SIGNOFF OPEN: 24 checks pass, and slack,
+clocks and electrical are open, each listed in `signoff/pending` with its figure and cause;
+hold leads. An ECO stage on the routed database now follows detailed routing (trial r13 on
+r11's route, run by hand, `runs/r13_eco_trial.rst`): in the flow's own extraction it leaves
+setup at -25.7 ps at SS, hold at -4.1 ps at FF on four endpoints and none missed at SS, and
+34 pins over the slew limit at SS, against sign-off's -75.6 ps, -59.6 ps and 281 pins before
+it; 5 clock pins stay over the stage's own 70 ps bar at SS (the flow loads no TT view; sign-off
+found 43 over 60 ps at TT before). Sign-off's timing checks on that result (`--only`) agree: hold
+misses only at FF, by 4.1 ps on two endpoints; setup misses by 25.7 ps at SS on 111
+endpoints; slew misses on 34 pins at SS only. The stage has not yet run under make or through a
+full sign-off run.
 
 **RTL freeze** is declared at commit be67180: the RTL (`rtl/`) has not changed since that
 commit, and later RTL changes need a reason from a report, a review or a failing test. The
@@ -26,9 +36,11 @@ not edit.
 ## Targets and measured results
 
 Placed, clock-tree, global-route and routed figures come from run r11 (RTL of commit be67180,
-flow of commit 96fe5ee, `runs/r11_balanced_tree.rst`). Sign-off figures come from the full run
-on r11's final database (`runs/r11_signoff.rst`, `runs/signoff.csv`), which also ran the bench,
-mutants and coverage on the same RTL.
+flow of commit 96fe5ee, `runs/r11_balanced_tree.rst`), which run r12 (`make signoff` from a
+clean checkout of commit 0c4f079) repeated byte for byte. Sign-off figures come from the full
+runs on r11's and r12's final databases (`runs/r11_signoff.rst`, `runs/r12_one_piece.rst`,
+`runs/signoff.csv`), which gave the same figures and also ran the bench, mutants and coverage on
+the same RTL. The ECO trial's figures (r13) are in its own rows below the table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -66,18 +78,30 @@ Done:
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow from the
   seven-layer set-up to GDS and the hand-off views (`flow/`), with the project's own checks.
 - The first full sign-off run on a routed design (r11), recorded in `runs/signoff.csv`.
+- `make signoff` in one piece from a clean checkout (r12, commit 0c4f079): 233 minutes, 25.9 GB
+  in its largest process, byte for byte the same design as r11 and the same sign-off figures.
+- An ECO stage on the routed database (`flow/scripts/eco.tcl`, `eco_route.tcl`), tried by hand
+  on r11's route (r13, `runs/r13_eco_trial.rst`).
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Hold (`slack`): -54 to -60 ps at every corner on run r11, 635 to 3,092 endpoints. The
-  balance buffers were sized at SS only, so at FF leaves behind several of them come late; the
-  SRAM clock nets are chosen among late leaves. No ECO stage on the routed database yet.
-- Setup (`slack`): -75.6 ps at SS on 21 endpoints; the five worst are `stack_write_data`
-  registers fed from `stack_threshold`'s pick (the other 16 were not read).
-- Slew (`electrical`): the `scan_mode` buffer tree, held constant in `func`, is never repaired
-  (1.45 ns); 243 pins are between 0.32 and 0.4 ns after routing.
-- Clock-pin slew at TT (`clocks`): 84.9 ps at 43 pins behind the last balance buffers.
-- `make signoff` has not been run in one piece from a clean checkout (see Running).
+- Hold (`slack`): -54 to -60 ps at every corner on runs r11 and r12, 635 to 3,092 endpoints.
+  The balance buffers were sized at SS only, so at FF leaves behind several of them come late;
+  the SRAM clock nets are chosen among late leaves. The ECO trial (r13) brought hold to -4.1 ps
+  at FF (four endpoints) and none at SS in the flow's own extraction; sign-off's timing check on
+  it found -4.1 ps at FF on two endpoints and no miss at SS or TT.
+- Setup (`slack`): -75.6 ps at SS on 21 endpoints on r11 and r12; the worst are
+  `stack_write_data` registers fed from `stack_threshold`'s pick. After the ECO trial: -25.7 ps
+  on the same kind of path, but on 111 endpoints (sign-off's timing check), since the hold
+  buffers used up margin elsewhere.
+- Slew (`electrical`): on r11 and r12 the `scan_mode` buffer tree, held constant in `func`, was
+  never repaired (1.45 ns); 243 pins were between 0.32 and 0.4 ns after routing. The ECO trial
+  repairs the tree; 34 pins stay over 0.32 ns in the flow's report (worst 0.387 ns).
+- Clock-pin slew at TT (`clocks`): 84.9 ps at 43 pins behind the last balance buffers on r11
+  and r12; the ECO trial upsizes those buffers (5 clock pins over its 70 ps bar at SS after it).
+- The ECO stage is in `make signoff`'s chain since commit 6cb5cb2 but has run only by hand
+  (r13); no full sign-off run and no one-piece `make signoff` include it yet. It raises
+  utilization from 48.41% to 49.32% (10,463 hold buffers), which moves the freeze figures.
 - The locked limits do not yet carry the freeze outline and feed points (`doc/plan.rst`).
 - The netlist is within the size bar but three times the plan's 50,000 instances.
 
@@ -109,11 +133,14 @@ Open (each with its figure and cause in `signoff/pending`):
   `clock_balance.tcl` delays early register leaves (4,103 buffers on r11). It leaves the clock
   gates themselves early, so enable paths lose about 120 ps, and it picks each SRAM's clock
   net among the late leaves near it, so SRAM inputs miss hold at FF (`runs/r11_balanced_tree.rst`).
-- Hold is repaired only after the tree: in incremental global routing each hold buffer
-  reroutes, and that repair was taken out after it stalled on r11. No ECO stage on the routed
-  database exists yet.
-- `make signoff` has not been run in one piece from a clean checkout; the stage times and
-  peak memory below come from r11's stages, which were restarted twice (see its record).
+- Hold is repaired after the tree and then in the ECO stage: in incremental global routing each
+  hold buffer reroutes, so that repair was taken out after it stalled on r11. The ECO's hold
+  repair uses estimated parasitics for the nets it changes, and the real routes then left four
+  endpoints short by up to 4.1 ps at FF (r13). Its detailed route destroys every wire and
+  routes all nets again from their guides, since rerouting only the touched nets stopped twice
+  with DRT-1231 at an untouched pin; that costs a full detailed route (31 minutes, 26 GB).
+- The ECO stage judges clock-pin slew at SS against a bar (70 ps) scaled from one pin's TT to
+  SS ratio on r11, not at TT, where the limit is.
 - The scan shift simulation runs in Verilator, which has two states: an unflushed path shows as
   a mismatch from random initial values, not as an unknown, and it now compiles with
   Verilator's gate optimization off. The Icarus variant
@@ -139,7 +166,8 @@ global placement with its constraint and floorplan checks, and early sign-off on
 database. It takes about 20 minutes on 15 cores.
 
 `make signoff` rebuilds from a clean checkout to GDS (synthesis, floorplan, scan, placement,
-clock tree, global and detailed routing, fill, GDS), writes the hand-off views
+clock tree, global and detailed routing, the ECO stage on the routed database, fill, GDS),
+writes the hand-off views
 (`build/flow/views/`: GDS, LEF, Liberty at SS and FF each from its own session, netlist, SPEF,
 SDC of each mode), runs the full `signoff run` with `--record` (which adds the run to
 `runs/signoff.csv`), and then the project's own checks:
@@ -148,19 +176,23 @@ share, SLVT share), `check_gds_layers.py` (no shape on M8, M9, V7 or V8) and the
 simulation through all 16 chains (`flow/scripts/scan_shift.py`). Each own check was seen to fail
 on a bad input (`runs/own_checks.rst`).
 
-Times of run r11's stages (`runs/r11_balanced_tree.rst`): synthesis 4 minutes, floorplan to
-global placement 3, placement 8, clock tree with balancing and hold repair 28 (8 threads),
-global route and repair 9, detailed routing 20 (14 threads, peak 25.5 GB), fill and final
-database 1.5, GDS 1, views 10; the full sign-off run 119 minutes at 14 jobs (largest process
-20.8 GB resident, by `/usr/bin/time -v`); own checks about 15 (the scan shift simulation's
-compile takes 12). r11 ran as these stages with `BUILD=build/r11`, and the sign-off run read it
-through `build/flow`. `make signoff` has not been timed in one piece from a clean checkout;
-from these stages it takes about 235 minutes.
+Run r12 (`runs/r12_one_piece.rst`) is `make signoff` in one piece from a clean checkout of
+commit 0c4f079, with an empty `HOME`: 3 h 53 min in all, 25.9 GB resident in its largest
+process (`/usr/bin/time -v`). Synthesis 2.5 minutes, floorplan to global placement 3, placement
+9, clock tree with balancing and hold repair 31 (8 threads), global route and repair 10,
+detailed routing 37 (14 threads; other work ran beside it, and r11's took 20), fill and final
+database 1.5, GDS 0.6, views 11, the full sign-off run 118 at 14 jobs, own checks 12 (the scan shift simulation's compile takes 10).
+Thread counts are pinned per stage in `flow/Makefile` (`NUM_THREADS`, `ROUTE_THREADS`,
+`ECO_THREADS`) and `Makefile` (`SIGNOFF_JOBS`), since a stage repeats exactly only at the same
+count. Since commit 6cb5cb2 the chain also holds the ECO
+stage between detailed routing and fill; in its trial (r13) the extraction took 1.5 minutes,
+the repair session 14 at four threads (7.4 GB) and the detailed route 31 at fourteen (26.0
+GB), so a one-piece run would take about 47 minutes more. It has not run under make yet.
 
 `flow/scripts/freeze_outline.tcl` gives the RTL freeze figures from a final database and the
 scan netlist's area (see its header).
 
-Single stages: `make place`, `make cts`, `make global_route`, `make route`, `make final`,
+Single stages: `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`,
 `make gds`, `make views`, `make scan-sim`, `make coverage`, `make xcheck`, `make early`. Every
 stage reruns when the content of its inputs changes. Build output goes to `build/`, which may
 be a link to a cache folder.
