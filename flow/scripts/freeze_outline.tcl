@@ -5,25 +5,14 @@
 # of 1.5:1, long side north to south, on the placement grid, with the die margins of this floorplan, and the VDD and
 # VSS feed points on the 40 um grid of the power plan inside it.
 # Run: DATABASE=build/flow/7_final.odb SCAN_AREA=... openroad -no_init -exit flow/scripts/freeze_outline.tcl
+source [file join [file dirname [info script]] design_area.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set tap_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
-    set tap_area [expr {$tap_area + $area}]
-  } elseif {[$master isFiller] || [string match FILLER* [$master getName]]} {
-    continue
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+set areas [design_area $block]
+set cell_area [dict get $areas cell_area]
+set tap_area [dict get $areas tap_area]
+set macro_area [dict get $areas macro_area]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_w [expr {double([$core dx]) / $dbu}]

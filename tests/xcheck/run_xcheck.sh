@@ -8,7 +8,7 @@ mkdir -p "$build"
 
 # The kit's fakeram_256x128 model has an edge-sensitive path that Icarus cannot parse,
 # so it is read in place through a filter that drops that one specify line.
-if ! iverilog -g2012 -gspecify -o "$build/xcheck.vvp" -s bm3d_ht_xcheck \
+if ! iverilog -g2012 -gspecify -I "$rtl" -o "$build/xcheck.vvp" -s bm3d_ht_xcheck \
     tests/xcheck/bm3d_ht_xcheck.sv "$rtl"/*.sv tb/models/fakeram7_64x256.sv \
     <(grep -v 'posedge clk \*> rd_out' "$kit/fakeram_256x128.v") \
     "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$build/compile.log" 2>&1; then
