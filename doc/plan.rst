@@ -473,6 +473,82 @@ Budgets count from the mean clock arrival at the registers, less the 28 ps setup
 - pixel bus: 943 - 424 - 28 = 491 ps each way
 - APB: 10,000 - 4,500 - 28 = 5,472 ps each way
 
+Port registers
+~~~~~~~~~~~~~~
+
+The first and last register of every port stands beside its pin. The bound on its distance
+from the pin is a quarter of the port's budget spent on wire, at the 1.34 ps/um that run r11
+measured on the ``patch_feed`` input path (288 ps over 215 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Bound
+   * - patch bus
+     - 302 ps
+     - 56 um
+   * - pixel bus
+     - 491 ps
+     - 92 um
+   * - scan ports of the ``clk`` chains (functional mode)
+     - 471 ps
+     - 88 um
+   * - scan ports of the ``pclk`` chain
+     - 4,472 ps
+     - 834 um (no bound inside the die)
+   * - APB
+     - 5,472 ps
+     - 1,021 um (no bound inside the die)
+
+The patch and pixel registers are placed at their pins before global placement and held there
+while the placer runs. The floorplan check measures every bound.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock gate is split into copies that drive at most 16 registers placed together, so every
+gate sits at the bottom of the tree as one of its sinks. The free registers' leaves are then
+delayed to the median leaf, the scan chains are reordered so that a shift step changes leaf
+only once a leaf, and each SRAM clock pin moves up the tree until the SRAM is clocked ahead of
+the registers that drive its inputs. ``flow/scripts/clock_targets.tcl`` reports the figures
+below for each clock at SS, TT and FF, one corner a session, after the tree, after routing and
+after the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - Insertion delay of ``clk``, mean over registers
+     - at most 560 ps at SS
+     - Sign-off's early and late derates of 5% act on the whole insertion delay where a port
+       is timed against the mean arrival, so each 100 ps of insertion costs 10 ps of port
+       hold. 560 ps is 60% of the period and 90 ps under run r11's 649 ps.
+   * - Spread of register arrivals, 1st to 99th percentile
+     - at most 22 ps at FF and 35 ps at SS
+     - A shift step from one register to the next holds at FF for 22 ps of skew:
+       clock-to-QN of SDFHx1 (28.7 ps, less the 5% early derate) plus its SI hold time
+       (-3 ps) less the 8 ps hold uncertainty. Within that spread no shift step needs a hold
+       buffer. The SS figure scales it by the ratio of insertion delays (1.6).
+   * - Lead of a clock gate over its registers
+     - at most 100 ps at SS
+     - A gate's enable path loses the lead. One gate and its net take 75 to 95 ps at SS; run
+       r11's gates led by 95 to 324 ps.
+   * - Lead of an SRAM over its earliest input register
+     - at least 25 ps at FF
+     - The SRAM's inputs hold for 50 ps at every corner (typical-only model), and an input
+       register's clock-to-output and wire give about 30 ps at FF.
+   * - Clock-pin slew
+     - at most 60 ps at TT
+     - Sign-off's limit. The ECO stage repairs to 55 ps, which leaves 5 ps for the new routes.
+   * - Hold buffers after the tree
+     - at most 5,000
+     - The count shows whether the tree is fixed. Run r11 needed 18,546 after the tree and
+       10,463 more in the ECO trial, about one for each scan flop.
+
 Power grid
 ~~~~~~~~~~
 

@@ -36,6 +36,7 @@ corner_libs = $(filter-out %FAKE.lib %250407.lib.gz,$(wildcard $(PLATFORM)/lib/N
 unzipped = $(patsubst $(PLATFORM)/lib/NLDM/%.lib.gz,$(BUILD)/lib/%.lib,$(1))
 SS_LIBS := $(call unzipped,$(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),SS)))
 FF_LIBS := $(call unzipped,$(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),FF)))
+TT_LIBS := $(call unzipped,$(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),TT)))
 ABC_LIBS := $(call unzipped,$(call corner_libs,LVT,SS))
 SEQ_LIB := $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM)/lib/NLDM/fakeram_256x128.lib
@@ -45,16 +46,17 @@ TECH_LEF := $(BUILD)/tech.lef
 
 # Target density of global placement in the open core
 PLACE_DENSITY ?= 0.60
-# ECO: the bar of clock-pin slew at SS in ps (sign-off's 60 ps at TT over the TT to SS ratio of r11's worst clock pin,
-# 84.9 to 110.0 ps, less 8 ps), and the hold margin in ps
-CLOCK_SLEW_SS ?= 70
-ECO_HOLD_MARGIN ?= 10
-DIE_WIDTH ?=
-DIE_HEIGHT ?=
+# ECO: the bar of clock-pin slew at TT in ps (sign-off's 60 ps less 5 ps for the new routes), and the hold margin in ps
+# (the trial r13 repaired with a margin of 10 ps and missed by 4.1 ps at FF on the new routes)
+CLOCK_SLEW_TT ?= 55
+ECO_HOLD_MARGIN ?= 15
+# The frozen outline (plan, section Outline)
+DIE_WIDTH ?= 237.654
+DIE_HEIGHT ?= 356.400
 
 export NUM_THREADS BUILD RTL_FILES GROWTH ABC_DELAY PLATFORM SDC_FUNC SDC_SHIFT PLACE_DENSITY DIE_WIDTH DIE_HEIGHT
-export CLOCK_SLEW_SS ECO_HOLD_MARGIN
-export SS_LIBS FF_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS TECH_LEF SEQ_LIB
+export CLOCK_SLEW_TT ECO_HOLD_MARGIN
+export SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS TECH_LEF SEQ_LIB
 export SYNTH_LIBS := $(ABC_LIBS)
 export CELL_LIBS := $(SS_LIBS)
 
@@ -64,6 +66,21 @@ define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# CLOCK TREE FIGURES
+# One session a corner, side by side: database $(1), SPEF $(2) (placement estimates where empty), stage name $(3).
+# Each also lists the clock drivers whose pins are over CLOCK_SLEW_TT at its corner.
+define clock_targets
+	@pids=""; for corner in ss tt ff; do \
+	  CORNERS=$$corner DATABASE=$(1) SPEF=$(2) OUTPUT=$(BUILD)/reports/clock_$(3)_$$corner.txt NUM_THREADS=2 \
+	    CLOCK_SLEW_BAR=$(CLOCK_SLEW_TT) CLOCK_SLEW_LIST=$(BUILD)/reports/clock_slew_$(3)_$$corner.txt \
+	    $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/clock_targets.tcl > $(BUILD)/logs/clock_$(3)_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in ss tt ff; do test -s $(BUILD)/reports/clock_$(3)_$$corner.txt && cat $(BUILD)/reports/clock_$(3)_$$corner.txt; done; \
+	test $$status -eq 0 || { echo "clock figures failed: see $(BUILD)/logs/clock_$(3)_*.log"; exit 1; }
 endef
 
 FORCE:
@@ -83,12 +100,12 @@ $(TECH_LEF): $(BUILD)/setup.stamp
 	TECH_LEF=$@.new $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/read_tech.tcl 2>&1 | tee -a $(BUILD)/logs/0_setup.log
 	mv $@.new $@
 
-setup: $(TECH_LEF) $(SS_LIBS) $(FF_LIBS)
+setup: $(TECH_LEF) $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 
 # SYNTHESIS
 $(BUILD)/synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: give RTL_LIST or design.json"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(ABC_DELAY) $(SYNTH_LIBS) $(SEQ_LIB))
+	$(call stamp,$(RTL_FILES) $(wildcard rtl/*.svh) $(SCRIPTS)/synth.tcl,$(ABC_DELAY) $(SYNTH_LIBS) $(SEQ_LIB))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp | $(SS_LIBS)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -113,28 +130,33 @@ $(BUILD)/3_scan.odb: $(BUILD)/scan.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
 
 $(BUILD)/global_place.stamp: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/3_scan.odb $(SDC_FUNC) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl,$(PLACE_DENSITY))
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/3_scan.odb $(SDC_FUNC) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan_stitch.tcl,$(PLACE_DENSITY))
 
 $(BUILD)/4_global_place.odb: $(BUILD)/global_place.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_place.tcl 2>&1 | tee $(BUILD)/logs/4_global_place.log
 
 $(BUILD)/place.stamp: $(BUILD)/4_global_place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/4_global_place.odb $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_enable_tree.tcl $(SCRIPTS)/save_image.py,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/4_global_place.odb $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/clone_clock_gates.tcl $(SCRIPTS)/scan_enable_tree.tcl $(SCRIPTS)/save_image.py,)
 
 $(BUILD)/5_place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log
 	$(PYTHON_EXE) $(SCRIPTS)/save_image.py $(BUILD)/5_place.def $(BUILD)/5_place.png
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/clock_report.tcl,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/clock_targets.tcl,)
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
 
+# The tree's figures at SS, TT and FF, which global route waits for
+$(BUILD)/reports/clock_cts.done: $(BUILD)/6_cts.odb | $(TT_LIBS)
+	$(call clock_targets,$<,,cts)
+	@touch $@
+
 $(BUILD)/global_route.stamp: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(STAGE_COMMON) $(BUILD)/6_cts.odb $(SDC_FUNC) $(SCRIPTS)/global_route.tcl,)
 
-$(BUILD)/7_groute.odb: $(BUILD)/global_route.stamp
+$(BUILD)/7_groute.odb: $(BUILD)/global_route.stamp | $(BUILD)/reports/clock_cts.done
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
 
 $(BUILD)/detail_route.stamp: $(BUILD)/7_groute.odb FORCE
@@ -147,17 +169,19 @@ $(BUILD)/7_route.odb: $(BUILD)/detail_route.stamp
 # the touched nets (eco.tcl); then every wire routed again in detail from the guides, and the extracted timing after
 # it (eco_route.tcl)
 $(BUILD)/eco.stamp: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_slew.tcl,$(CLOCK_SLEW_SS) $(ECO_HOLD_MARGIN))
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_targets.tcl,$(CLOCK_SLEW_TT) $(ECO_HOLD_MARGIN) $(TT_LIBS))
 
-$(BUILD)/7_eco_groute.odb: $(BUILD)/eco.stamp
+$(BUILD)/7_eco_groute.odb: $(BUILD)/eco.stamp | $(TT_LIBS)
 	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/extract.tcl 2>&1 | tee $(BUILD)/logs/7_extract.log
-	NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log
+	$(call clock_targets,$(BUILD)/7_route.odb,$(BUILD)/7_route.spef,route)
+	CORNERS="ss tt ff" NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log
 
 $(BUILD)/eco_route.stamp: $(BUILD)/7_eco_groute.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco_groute.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/clock_slew.tcl,$(CLOCK_SLEW_SS))
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco_groute.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/clock_targets.tcl,)
 
-$(BUILD)/7_eco.odb: $(BUILD)/eco_route.stamp
+$(BUILD)/7_eco.odb: $(BUILD)/eco_route.stamp | $(TT_LIBS)
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/7_eco_route.log
+	$(call clock_targets,$(BUILD)/7_eco.odb,$(BUILD)/7_eco.spef,eco)
 
 $(BUILD)/finish.stamp: $(BUILD)/7_eco.odb FORCE
 	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco.odb $(SCRIPTS)/finish.tcl,)

@@ -1,7 +1,7 @@
 # Bikaner-BM3D hard-threshold slice, ASAP7 with M1 to M7
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling, twice the planned 50,000 instances
+cells = 150000                  # planned cells, corrected at RTL freeze to the synthesized LANES 8 netlist
 
 [limits]
 ir_drop_pct = 2.5               # per rail
@@ -64,8 +64,17 @@ top_supply_layer = "M7"
 # POWER
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 2.0 }
+# Package feed points on M7, 40 um pitch, from the die's lower left corner
+sources.VDD = [["M7", 10.0, 20.0], ["M7", 10.0, 60.0], ["M7", 10.0, 100.0], ["M7", 10.0, 140.0], ["M7", 10.0, 180.0], ["M7", 10.0, 220.0], ["M7", 10.0, 260.0], ["M7", 10.0, 300.0], ["M7", 10.0, 340.0], ["M7", 50.0, 20.0], ["M7", 50.0, 60.0], ["M7", 50.0, 100.0], ["M7", 50.0, 140.0], ["M7", 50.0, 180.0], ["M7", 50.0, 220.0], ["M7", 50.0, 260.0], ["M7", 50.0, 300.0], ["M7", 50.0, 340.0], ["M7", 90.0, 20.0], ["M7", 90.0, 60.0], ["M7", 90.0, 100.0], ["M7", 90.0, 140.0], ["M7", 90.0, 180.0], ["M7", 90.0, 220.0], ["M7", 90.0, 260.0], ["M7", 90.0, 300.0], ["M7", 90.0, 340.0], ["M7", 130.0, 20.0], ["M7", 130.0, 60.0], ["M7", 130.0, 100.0], ["M7", 130.0, 140.0], ["M7", 130.0, 180.0], ["M7", 130.0, 220.0], ["M7", 130.0, 260.0], ["M7", 130.0, 300.0], ["M7", 130.0, 340.0], ["M7", 170.0, 20.0], ["M7", 170.0, 60.0], ["M7", 170.0, 100.0], ["M7", 170.0, 140.0], ["M7", 170.0, 180.0], ["M7", 170.0, 220.0], ["M7", 170.0, 260.0], ["M7", 170.0, 300.0], ["M7", 170.0, 340.0], ["M7", 210.0, 20.0], ["M7", 210.0, 60.0], ["M7", 210.0, 100.0], ["M7", 210.0, 140.0], ["M7", 210.0, 180.0], ["M7", 210.0, 220.0], ["M7", 210.0, 260.0], ["M7", 210.0, 300.0], ["M7", 210.0, 340.0]]
+sources.VSS = [["M7", 30.0, 20.0], ["M7", 30.0, 60.0], ["M7", 30.0, 100.0], ["M7", 30.0, 140.0], ["M7", 30.0, 180.0], ["M7", 30.0, 220.0], ["M7", 30.0, 260.0], ["M7", 30.0, 300.0], ["M7", 30.0, 340.0], ["M7", 70.0, 20.0], ["M7", 70.0, 60.0], ["M7", 70.0, 100.0], ["M7", 70.0, 140.0], ["M7", 70.0, 180.0], ["M7", 70.0, 220.0], ["M7", 70.0, 260.0], ["M7", 70.0, 300.0], ["M7", 70.0, 340.0], ["M7", 110.0, 20.0], ["M7", 110.0, 60.0], ["M7", 110.0, 100.0], ["M7", 110.0, 140.0], ["M7", 110.0, 180.0], ["M7", 110.0, 220.0], ["M7", 110.0, 260.0], ["M7", 110.0, 300.0], ["M7", 110.0, 340.0], ["M7", 150.0, 20.0], ["M7", 150.0, 60.0], ["M7", 150.0, 100.0], ["M7", 150.0, 140.0], ["M7", 150.0, 180.0], ["M7", 150.0, 220.0], ["M7", 150.0, 260.0], ["M7", 150.0, 300.0], ["M7", 150.0, 340.0], ["M7", 190.0, 20.0], ["M7", 190.0, 60.0], ["M7", 190.0, 100.0], ["M7", 190.0, 140.0], ["M7", 190.0, 180.0], ["M7", 190.0, 220.0], ["M7", 190.0, 260.0], ["M7", 190.0, 300.0], ["M7", 190.0, 340.0], ["M7", 230.0, 20.0], ["M7", 230.0, 60.0], ["M7", 230.0, 100.0], ["M7", 230.0, 140.0], ["M7", 230.0, 180.0], ["M7", 230.0, 220.0], ["M7", 230.0, 260.0], ["M7", 230.0, 300.0], ["M7", 230.0, 340.0]]
 
 # THROUGHPUT
 [[goal]]
 figure = "bench_group_cycles"   # largest interval between group starts, in clk cycles
 max = 128
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"          # 237.654 x 356.400 um, fixed at RTL freeze
+min = 84600
+max = 84700

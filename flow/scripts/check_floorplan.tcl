@@ -181,59 +181,14 @@ puts "scan: $scan_flops scan flops, $plain other registers"
 if {$plain > 0} {
   fail "$plain registers are not scan flops"
 }
-# The next stage of a chain from a net: the first scan input or the chain's port reached through buffers only,
-# since hold repair puts buffers between stages and the same net may feed functional buffers too.
-proc next_stage {net port} {
-  set frontier [list $net]
-  for {set depth 0} {$depth < 40 && [llength $frontier] > 0} {incr depth} {
-    set following {}
-    foreach current $frontier {
-      foreach bterm [$current getBTerms] {
-        if {[$bterm getName] eq $port} {
-          return [list port $bterm]
-        }
-      }
-      foreach term [$current getITerms] {
-        if {[[$term getMTerm] getName] eq "SI"} {
-          return [list flop [$term getInst]]
-        }
-      }
-      foreach term [$current getITerms] {
-        set master_name [[[$term getInst] getMaster] getName]
-        if {[$term isInputSignal] && [regexp {^(BUF|HB)} $master_name]} {
-          set output [[[$term getInst] findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend following $output
-          }
-        }
-      }
-    }
-    set frontier $following
-  }
-  return [list none ""]
-}
+source [file join [file dirname [info script]] scan_chains.tcl]
 set chains 0
 for {set chain 0} {$chain < 16} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set port "scan_out\[$chain\]"
-  set length 0
-  set reached 0
-  set seen {}
-  while {$net ne "NULL" && $length <= $scan_flops} {
-    lassign [next_stage $net $port] kind object
-    if {$kind eq "port"} {
-      set reached 1
-      break
-    }
-    if {$kind ne "flop" || [dict exists $seen [$object getName]]} break
-    dict set seen [$object getName] 1
-    incr length
-    set net [[$object findITerm QN] getNet]
-  }
-  if {$reached && $length > 0} {
+  lassign [chain_flops $chain] flops reached
+  if {$reached && [llength $flops] > 0} {
     incr chains
   } else {
-    puts "scan: chain $chain ends after $length flops"
+    puts "scan: chain $chain ends after [llength $flops] flops"
   }
 }
 if {$chains == 0} {
@@ -350,6 +305,44 @@ foreach layer_name {M6 M7} {
   if {$share > $share_max} {
     fail [format "straps take %.1f%% of the %s tracks, more than %.0f%%" $share $layer_name $share_max]
   }
+}
+
+# PORT REGISTERS
+# The first and last register of each port stay within a quarter of the port's budget of wire at 1.34 ps/um, the
+# rate of run r11's patch_feed input path (plan, section Port registers).
+source [file join [file dirname [info script]] port_registers.tcl]
+# The first pattern that matches a port gives its bound; the pclk chain's scan ports have the APB budget.
+set port_bounds {patch_* 56.0 pix_* 92.0 {scan_in\[15\]} 834.0 {scan_out\[15\]} 834.0 scan_* 88.0 apb_* 1021.0}
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "port_register"} {
+  set pair [lindex [port_registers::find {patch_feed}] 0]
+  set inst [$block findInst [lindex $pair 1]]
+  $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [lindex [$inst getLocation] 1]
+}
+set worst {}
+foreach pair [port_registers::find {patch_* pix_* scan_* apb_*}] {
+  lassign $pair port name
+  foreach {pattern bound} $port_bounds {
+    if {[string match $pattern $port]} break
+  }
+  lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+  set box [[$block findInst $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  if {![dict exists $worst $pattern] || [lindex [dict get $worst $pattern] 0] < $distance} {
+    dict set worst $pattern [list $distance $port]
+  }
+  if {$distance > $bound} {
+    fail [format "register %s is %.1f um from port %s, bound %.0f um" $name $distance $port $bound]
+  }
+}
+foreach {pattern bound} $port_bounds {
+  if {![dict exists $worst $pattern]} {
+    fail "no register found behind the $pattern ports"
+    continue
+  }
+  lassign [dict get $worst $pattern] distance port
+  puts [format "port registers %s: farthest %.1f um (%s), bound %.0f um" $pattern $distance $port $bound]
 }
 
 # SLVT SHARE

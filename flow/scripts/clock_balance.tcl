@@ -1,20 +1,17 @@
 # CLOCK BALANCE
-# The tree builder balances the gated branches of clk against the free ones coarsely: on run r09's tree the registers'
-# arrivals at SS spread from 525 to 680 ps, while within one leaf net they spread by less than 20 ps. Each register
-# leaf net of clk that ends early gets a chain of buffers between its driver and its registers. The target is the 95th
-# percentile of the leaves' latest arrivals at the first pass; leaves later than it are left as they are. The first
-# pass adds one buffer to each leaf that ends 10 ps or more before the target and measures the delay that a buffer
-# added; each later pass reads the timer again and adds as many buffers as that delay fits into each leaf's deficit,
-# one at least, until no leaf ends 10 ps or more early. The buffers sit at the centre of their leaf's registers;
+# The tree builder puts the clock gates (with the SRAMs) on one tree and the free registers on another, and aligns the
+# gates' clock pins with the free registers, so that gated registers end a gate's delay later: 447 to 567 ps at SS on
+# run r14's tree, 80 ps between the groups. Each register leaf net of clk that ends early gets a chain of buffers
+# between its driver and its registers. The target is the median of the leaves' latest arrivals at the first pass, and
+# a leaf gets buffers only where it ends half a buffer's delay or more before it. The first pass adds one buffer to each
+# such leaf and measures the delay that a buffer added; each later pass reads the timer again and adds as many buffers
+# as that delay fits into each leaf's deficit, one at least. The buffers sit at the centre of their leaf's registers;
 # detailed placement legalizes them afterwards.
-# An earlier script (run r07) put a fixed count of buffers in front of each clock gate, from a 16 ps estimate a
-# buffer, and made the spread wider; here every buffer drives the registers and each pass reads the timer again.
-
 namespace eval clock_balance {
   variable cell BUFx4_ASAP7_75t_L
   variable passes 10
-  # A leaf gets a buffer only where it ends this much or more before the target, in ps.
-  variable threshold 10.0
+  variable threshold 15.0
+  variable target_share 0.5
 }
 
 # The clock port that a net descends from, through buffers, inverters and clock gates; "" for none
@@ -78,10 +75,12 @@ proc clock_balance::arrival {iterm} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-proc clock_balance::run {port} {
+# Leaves that hold a register named in skip get no buffers.
+proc clock_balance::run {port {skip {}}} {
   variable cell
   variable passes
   variable threshold
+  variable target_share
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set target ""
@@ -112,7 +111,7 @@ proc clock_balance::run {port} {
     set earliest [lindex $sorted 0 2]
     set last [lindex $sorted end 2]
     if {$target eq ""} {
-      set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 2]
+      set target [lindex $sorted [expr {int($target_share * ([llength $sorted] - 1))}] 2]
     }
     # The delay that one buffer added, measured on the leaves that got buffers in the last pass
     set steps {}
@@ -133,6 +132,13 @@ proc clock_balance::run {port} {
       lassign $leaf net loads latest
       set deficit [expr {$target - $latest}]
       if {$deficit < $threshold} continue
+      set held 0
+      foreach iterm $loads {
+        if {[dict exists $skip [[$iterm getInst] getName]]} {
+          set held 1
+        }
+      }
+      if {$held} continue
       # One buffer at the first pass; then as many as the measured step fits into the deficit, one at least.
       set count 1
       if {$step ne ""} {

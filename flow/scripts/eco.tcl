@@ -1,10 +1,7 @@
 # ECO ON THE ROUTED DATABASE
-# The full sign-off run on r11 (runs/r11_signoff.rst) left, on the routed database: hold short by up to 60 ps at every
-# corner (the leaves were balanced at SS only), 21 setup endpoints at SS, slew over Liberty's 320 ps at 281 pins (the
-# scan_mode tree, held constant in func, was never repaired) and clock-pin slew over 60 ps at TT behind the last balance
-# buffers. This stage repairs them with extracted parasitics, legalizes only new and changed cells, and gives new global
-# routes to the nets that the edits touched. The extraction runs before, in a session of its own (extract.tcl); the
-# detailed route after, in eco_route.tcl.
+# Repairs with extracted parasitics what routing left: clock-pin slew (judged at TT, in a session of its own before
+# this one), slew and capacitance, setup, and hold at every corner. Only new and changed cells are legalized, and the
+# nets that the edits touched get new global routes. The detailed route follows in eco_route.tcl.
 source [file join [file dirname [info script]] libraries.tcl]
 set ::clock_tree_built 1
 load_design $build/7_route.odb
@@ -15,8 +12,9 @@ set db [ord::get_db]
 # PARASITICS
 # The routed nets' extracted parasitics, at both corners
 proc read_extracted {} {
-  read_spef -corner ss $::build/7_route.spef
-  read_spef -corner ff $::build/7_route.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/7_route.spef
+  }
 }
 read_extracted
 report_corners "routed, extracted"
@@ -39,38 +37,25 @@ set_global_routing_layer_adjustment M2 0.5
 global_route -start_incremental
 
 # CLOCK-PIN SLEW
-# Sign-off holds clock-pin slew at TT to 60 ps. The flow has no TT view loaded, so the bar is a slew at SS
-# (CLOCK_SLEW_SS, in ps), the SS slew of the pins that missed at TT on r11 scaled by their TT to SS ratio. A clock buffer
-# that drives a pin over it is upsized, one size a round.
-source [file join [file dirname [info script]] clock_slew.tcl]
-set clock_slew_ss $::env(CLOCK_SLEW_SS)
+# Sign-off holds clock-pin slew at TT to 60 ps. The TT session before this one lists each clock driver whose pins are
+# over CLOCK_SLEW_TT; each is upsized by one step.
 set upsize {BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12 BUFx10 BUFx12
-  BUFx12 BUFx16f BUFx12f BUFx16f}
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers [dict create]
-  foreach {pin slew} [clock_pins_over $clock_slew_ss] {
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set name [[$iterm getInst] getName]
-        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
-          dict set drivers $name $slew
-        }
-      }
-    }
+  BUFx12 BUFx16f BUFx12f BUFx16f ICGx1 ICGx3 ICGx2 ICGx4 ICGx3 ICGx5 ICGx4 ICGx6 ICGx5 ICGx8DC}
+set handle [open $build/reports/clock_slew_route_tt.txt]
+set drivers [split [string trim [read $handle]] "\n"]
+close $handle
+puts "clock drivers over $::env(CLOCK_SLEW_TT) ps at TT: [llength $drivers]"
+foreach line $drivers {
+  lassign $line name slew
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|ICG)x[0-9a-zA-Z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix] || ![dict exists $upsize $size]} {
+    puts [format "  %s (%s): %.1f ps at TT, no larger cell here" $name $master $slew]
+    continue
   }
-  puts "clock slew round $round: [dict size $drivers] drivers of clock pins over $clock_slew_ss ps at SS"
-  if {[dict size $drivers] == 0} break
-  dict for {name slew} $drivers {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUFx[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix] || ![dict exists $upsize $size]} {
-      puts [format "  %s (%s): %.1f ps at SS, no larger buffer here" $name $master $slew]
-      continue
-    }
-    set larger [dict get $upsize $size]$suffix
-    puts [format "  %s %s -> %s (%.1f ps at SS)" $name $master $larger $slew]
-    $inst swapMaster [$db findMaster $larger]
-  }
+  set larger [dict get $upsize $size]$suffix
+  puts [format "  %s %s -> %s (%.1f ps at TT)" $name $master $larger $slew]
+  $inst swapMaster [$db findMaster $larger]
 }
 
 # Edits made in the database outside the resizer leave the estimator's state inconsistent (EST-0104 in the next repair).
@@ -81,13 +66,10 @@ read_extracted
 report_corners "clock buffers upsized"
 
 # SLEW AND CAPACITANCE
-# scan_mode is released here, so that its buffer tree gets repaired too (1.45 ns of slew on r11).
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
+repair_design -slew_margin 5 -cap_margin 5
 report_corners "electrical repair"
 
-# SETUP, THEN HOLD AT BOTH CORNERS
+# SETUP, THEN HOLD AT EVERY CORNER
 repair_timing -setup -repair_tns 100 -max_passes 5
 report_corners "setup repair"
 # Hold buffers are the flow's usual buffers. With the kit's hold cells (HB1xp67 to HB4xp67, on the platform's

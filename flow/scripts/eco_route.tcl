@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] libraries.tcl]
 set ::clock_tree_built 1
 load_design $build/7_eco_groute.odb
 set_propagated_clock [all_clocks]
-set clock_slew_ss $::env(CLOCK_SLEW_SS)
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -31,11 +30,10 @@ write_db $build/7_eco.odb
 # The database is written, so the extraction can drop the router's patches here.
 source [file join [file dirname [info script]] rcx.tcl]
 extract_routed $build/7_eco.spef
-read_spef -corner ss $build/7_eco.spef
-read_spef -corner ff $build/7_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/7_eco.spef
+}
 report_corners "after ECO, extracted"
-source [file join [file dirname [info script]] clock_slew.tcl]
-puts "clock pins over $clock_slew_ss ps at SS after ECO: [expr {[llength [clock_pins_over $clock_slew_ss]] / 2}]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.txt
 report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $build/reports/eco_paths_ss.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $build/reports/eco_hold_ff.txt

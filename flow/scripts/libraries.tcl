@@ -2,17 +2,14 @@ set build $::env(BUILD)
 set_thread_count $::env(NUM_THREADS)
 
 # CORNERS
-define_corners ss ff
-foreach library $::env(SS_LIBS) {
-  read_liberty -corner ss $library
-}
-foreach library $::env(FF_LIBS) {
-  read_liberty -corner ff $library
-}
-# The SRAM views are typical only, so both corners read them and the SDC derates them by 10%.
-foreach library $::env(MACRO_LIBS) {
-  read_liberty -corner ss $library
-  read_liberty -corner ff $library
+# SS and FF in the flow; a reporting session may load one corner alone (CORNERS), as sign-off does.
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "ss ff"}]
+define_corners {*}$corners
+# The SRAM views are typical only, so every corner reads them and the SDC derates them by 10%.
+foreach corner $corners {
+  foreach library [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $library
+  }
 }
 
 # PARASITICS
@@ -43,16 +40,17 @@ proc load_design {database} {
   free_scan_enable
 }
 
-# The functional SDC holds scan_en at 0. The flow leaves it free, so that repair_design buffers its port net
-# (held constant, the net from the port to the scan enable tree's trunk was left with 2.04 ns of slew, run r09).
-# scan_en has no input delay, so no path from it is timed; sign-off's modes hold it by case analysis.
+# The functional SDC holds scan_en and scan_mode at 0. The flow leaves both free, so that repair_design buffers
+# their nets: held constant, the scan_en port net was left with 2.04 ns of slew (run r09) and the scan_mode net to the
+# ten SRAM enables with 1.45 ns (run r11). Neither has an input delay, so no path from them is timed; sign-off's
+# modes hold them by case analysis.
 proc free_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 
 # REPORTS
 proc report_corners {title} {
-  foreach corner {ss ff} {
+  foreach corner $::corners {
     set setup [sta::worst_slack -corner $corner -max]
     set hold [sta::worst_slack -corner $corner -min]
     set tns [sta::total_negative_slack -corner $corner -max]

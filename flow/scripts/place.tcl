@@ -1,23 +1,24 @@
 source [file join [file dirname [info script]] libraries.tcl]
 load_design $build/4_global_place.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+source [file join [file dirname [info script]] clone_clock_gates.tcl]
+clone_clock_gates::run
+
 # Before any parasitics exist, so that no insertion re-estimates the whole scan_en net
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 # PORT BUFFERS
 # A buffer at each signal port, so that no port meets logic directly (sign-off electrical found 41 such ports on run
-# r09). buffer_ports skips inputs under case analysis, so scan_mode, which the functional SDC holds at 0, gets its
-# buffer by insert_buffer, beside its pin.
+# r09).
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-set scan_mode_pin [[ord::get_db_block] findBTerm scan_mode]
-lassign [$scan_mode_pin getFirstPinLocation] found pin_x pin_y
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_mode] -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-  -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
 estimate_parasitics -placement
 report_corners "before repair"
 
 # ELECTRICAL REPAIR
-repair_design
+# Slew and capacitance are repaired with a fifth in hand, since routing then pushed 243 pins that had passed here
+# between 320 and 400 ps (run r11).
+repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 detailed_placement

@@ -109,6 +109,48 @@ proc column_order {insts count} {
 }
 
 set chains [split_chains [column_order $core_list $apb_chain] $apb_chain $apb_flops]
+
+# CHAIN ENDS AT THE PINS
+# Each core chain starts and ends on the free flops nearest its scan_in and scan_out pins, swapped with the flops that
+# held those places, so that the first and last register of each scan port stay within the port's bound (plan,
+# section Port registers). Column chains under the SRAMs began up to 208 um from their pins (run r14).
+set where {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  set index 0
+  foreach inst [lindex $chains $chain] {
+    dict set where [$inst getName] [list $chain $index]
+    incr index
+  }
+}
+set ends {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  foreach {port position} [list "scan_in\[$chain\]" 0 "scan_out\[$chain\]" end] {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+    set members [lindex $chains $chain]
+    set slot [expr {$position eq "end" ? [llength $members] - 1 : 0}]
+    set current [lindex $members $slot]
+    # Neither chain may end on a synchronizer's first stage after the swap.
+    set best ""
+    set best_distance 1e18
+    foreach inst $core_list {
+      if {[dict exists $ends [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance >= $best_distance} continue
+      if {$position eq "end" && [first_stage $inst $apb_flops]} continue
+      lassign [dict get $where [$inst getName]] other other_slot
+      if {$other_slot == [llength [lindex $chains $other]] - 1 && [first_stage $current $apb_flops]} continue
+      set best $inst
+      set best_distance $distance
+    }
+    lassign [dict get $where [$best getName]] other other_slot
+    lset chains $other $other_slot $current
+    lset chains $chain $slot $best
+    dict set where [$current getName] [list $other $other_slot]
+    dict set where [$best getName] [list $chain $slot]
+    dict set ends [$best getName] 1
+  }
+}
 lappend chains [serpentine $apb_list]
 
 proc port_net {name} {
