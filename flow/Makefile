@@ -153,10 +153,10 @@ $(BUILD)/reports/clock_cts.done: $(BUILD)/6_cts.odb | $(TT_LIBS)
 	$(call clock_targets,$<,,cts)
 	@touch $@
 
-$(BUILD)/global_route.stamp: $(BUILD)/6_cts.odb FORCE
+$(BUILD)/global_route.stamp: $(BUILD)/6_cts.odb $(BUILD)/reports/clock_cts.done FORCE
 	$(call stamp,$(STAGE_COMMON) $(BUILD)/6_cts.odb $(SDC_FUNC) $(SCRIPTS)/global_route.tcl,)
 
-$(BUILD)/7_groute.odb: $(BUILD)/global_route.stamp | $(BUILD)/reports/clock_cts.done
+$(BUILD)/7_groute.odb: $(BUILD)/global_route.stamp
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
 
 $(BUILD)/detail_route.stamp: $(BUILD)/7_groute.odb FORCE

@@ -94,6 +94,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "legalizing $changed new or changed cells, [llength $locked] locked"
+set handle [open $build/reports/eco_changes.txt w]
+puts $handle $changed
+close $handle
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -8,20 +8,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Every signal and clock wire is destroyed; the guides stay. With only the touched nets' wires destroyed, the router
 # stopped twice with DRT-1231 at an untouched register's SE pin whose net kept its old wire (trials on r11). Nets that
-# the ECO did not touch keep their global routes, so their detailed routes follow the same guides as before.
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# the ECO did not touch keep their global routes, so their detailed routes follow the same guides as before. Where the
+# ECO changed no cell, the routed database passes unchanged.
+set handle [open $build/reports/eco_changes.txt]
+set changed [string trim [read $handle]]
+close $handle
+if {$changed > 0} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  puts "wires destroyed: $destroyed"
+  detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log -verbose 1
+} else {
+  puts "the ECO changed no cell: no new routes"
 }
-puts "wires destroyed: $destroyed"
-
-# DETAILED ROUTE
-detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log -verbose 1
 
 global_connect
 write_db $build/7_eco.odb
