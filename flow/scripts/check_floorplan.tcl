@@ -240,7 +240,8 @@ if {[info exists ::env(TECH_LEF)]} {
 }
 
 # FEED POINTS AND STRAP SHARE
-# Every VDD point (10 + 40i, 20 + 40j) and VSS point (30 + 40i, 20 + 40j) lies on an M7 strap of its net.
+# Every VDD point (10 + 40i, 20 + 40j) and VSS point (30 + 40i, 20 + 40j) lies on an M7 strap of its net, at least a
+# quarter of the strap's width inside its edges: a point on the edge passed the first version of this check (r11).
 set m7 [$tech findLayer M7]
 foreach {net_name first} {VDD 10 VSS 30} {
   set boxes {}
@@ -257,7 +258,8 @@ foreach {net_name first} {VDD 10 VSS 30} {
       incr points
       set found 0
       foreach wire $boxes {
-        if {[$wire xMin] <= $x * $dbu && [$wire xMax] >= $x * $dbu && [$wire yMin] <= $y * $dbu && [$wire yMax] >= $y * $dbu} {
+        set inset [expr {([$wire xMax] - [$wire xMin]) / 4}]
+        if {[$wire xMin] + $inset <= $x * $dbu && [$wire xMax] - $inset >= $x * $dbu && [$wire yMin] <= $y * $dbu && [$wire yMax] >= $y * $dbu} {
           set found 1
           break
         }

@@ -14,7 +14,8 @@ set m6_pitch 6.4
 set m6_vdd_centre 1.616
 set m6_vss_centre 4.816
 
-# Strap offsets count from the core's corner, the feed points from the die's.
+# Strap offsets count from the core's corner, the feed points from the die's. pdngen puts a strap's centre at its
+# offset; with the offset at the strap's edge, every VDD point lay on the east edge of its strap (runs r11 to r15).
 set core_box [[ord::get_db_block] getCoreArea]
 set core_x0 [expr {[$core_box xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set core_y0 [expr {[$core_box yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -23,10 +24,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -nets VDD -width $strap_width -pitch $m6_pitch -offset [expr {$m6_vdd_centre - $core_y0 - $strap_width / 2}] -extend_to_boundary
-add_pdn_stripe -grid core -layer M6 -nets VSS -width $strap_width -pitch $m6_pitch -offset [expr {$m6_vss_centre - $core_y0 - $strap_width / 2}] -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -nets VDD -width $strap_width -pitch $m7_pitch -offset [expr {$m7_vdd_centre - $core_x0 - $strap_width / 2}] -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -nets VSS -width $strap_width -pitch $m7_pitch -offset [expr {$m7_vss_centre - $core_x0 - $strap_width / 2}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -nets VDD -width $strap_width -pitch $m6_pitch -offset [expr {$m6_vdd_centre - $core_y0}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -nets VSS -width $strap_width -pitch $m6_pitch -offset [expr {$m6_vss_centre - $core_y0}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -nets VDD -width $strap_width -pitch $m7_pitch -offset [expr {$m7_vdd_centre - $core_x0}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -nets VSS -width $strap_width -pitch $m7_pitch -offset [expr {$m7_vss_centre - $core_x0}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
