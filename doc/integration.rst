@@ -1,46 +1,364 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``bm3d_ht`` in the processor. The ports,
-registers and resets are in the interface document.
+These notes are for the chip team that places ``bm3d_ht`` in the processor. The ports, registers
+and resets are specified in the interface document. Here we give what the hand-off views carry,
+and what an integrator needs but cannot read from them.
 
-Placement and pins
-------------------
+The block is not signed off yet (see the README). The figures below come from the final database
+of run r11 (RTL of commit be67180) and its full sign-off run, and from run r16, in which we wrote
+the views from that database with ``make views`` and read them back
+(``runs/r16_views_handoff.rst``). The closure run will change the die outline to
+237.654 x 356.400 um, so every figure that depends on the layout is to be measured again on the
+closure run.
 
-- The outline is 1.5:1 with the long side north to south. The patch bus (187 pins) is on the
-  west edge on M6, placed between the M6 straps. The pixel bus and APB are on the east edge,
-  between the two groups of accumulator macros. Scan is on the south edge, and ``clk`` and
-  ``rst_n`` are on the north edge.
-- The block uses M1 to M7 only. Power is fed at points on M7: VDD at ``x = 10 + 40i`` um and
-  VSS at ``x = 30 + 40i`` um, both at ``y = 20 + 40j`` um from the lower-left corner of the die.
-  The package bumps must land on these points.
+Hand-off views
+--------------
 
-Timing at the boundary
-----------------------
+``make views`` writes the views from the final database into ``build/flow/views/``, each in an
+OpenROAD session of its own, and checks them before they are handed over.
 
-- The fetch block launches patch data and valid 613 ps after the clock edge and samples
-  ``patch_ready`` with 613 ps to spare. Inside the block, a patch input has 302 ps to its first
-  flop, so the fetch block must not add delay beyond its budget.
-- The pixel bus has 424 ps outside the block in each direction. APB has 4.5 ns each way on
-  ``pclk``.
-- Every output comes from a flop. Budgets count from the mean clock arrival at the block's
-  registers.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - File
+     - Contents
+   * - ``bm3d_ht.gds``
+     - layout, checked to hold no shape on V7, M8, V8 or M9
+   * - ``bm3d_ht.lef``
+     - abstract: outline, pins, supply pins, obstructions on M1 to M7
+   * - ``bm3d_ht.v``
+     - netlist without fillers and taps
+   * - ``bm3d_ht_ss.spef``, ``bm3d_ht_tt.spef``, ``bm3d_ht_ff.spef``
+     - parasitics of the routed block (one extraction, since the kit has one set of rules)
+   * - ``bm3d_ht_ss.lib``, ``bm3d_ht_tt.lib``, ``bm3d_ht_ff.lib``
+     - timing models of the ``func`` mode, each written in a session that holds its corner alone
+   * - ``bm3d_ht_func.sdc``, ``bm3d_ht_shift.sdc``
+     - constraints of each mode, standing alone
+   * - ``bm3d_ht_strap_share.txt``
+     - share of the M6 and M7 tracks taken by the power straps
 
-- ``clk`` and ``pclk`` are asynchronous. No path between them needs timing at the top level
-  beyond the bounds written in the block's constraints.
-- ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4
-  ``pclk`` cycles. ``clk`` must run while ``rst_n`` is low, and ``pclk`` while ``presetn`` is low,
-  because both resets are synchronous inside the block.
-- After ``rst_n`` the block needs 256 cycles to clear its band and a configuration transfer from
-  the APB side before ``patch_ready`` rises.
+The checks that ``make views`` runs are ``check_gds_layers.py``, ``check_lef.py`` (size, pin
+edges and layers, supply pins over the feed points, no layer above M7) and ``check_sdc.tcl``,
+which reads each SDC with the netlist and SPEF in a fresh session that never sources the
+sign-off installation. ``make check-abstract`` places the abstract as a macro in a small test
+floorplan with the kit's cells and routes a net to every pin.
+
+Outline and pins
+----------------
+
+The outline is 1.5:1 with the long side north to south. On r11 the die is 241.056 x 362.880 um
+(the abstract's size). Every pin is a shape on the die edge, at the position that the abstract
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - patch bus
+     - 187
+     - M6, between the M6 straps
+   * - East
+     - pixel bus (45) and APB with ``pclk`` and ``presetn`` (83)
+     - 128
+     - M4
+   * - South
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - M5
+   * - North
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+
+The block uses M1 to M7 only. The abstract obstructs M1 to M7 over the whole die, so the chip
+routes nothing across the block. The top-level nets reach the pins from outside the outline, as
+the placement test of r16 did on all 351 signal pins with no router marker.
+
+Power grid and feed points
+--------------------------
+
+The chip feeds the block only at points on M7, on the package team's 40 um pitch, measured from
+the die's lower-left corner:
+
+- VDD at ``(10 + 40i, 20 + 40j)`` um and VSS at ``(30 + 40i, 20 + 40j)`` um, for ``i`` from 0 to 5
+  and ``j`` from 0 to 8, 54 points of each net.
+
+The same 108 points lie inside the closure outline. Each lies on an M7 strap of its net, which
+is a ``VDD`` or ``VSS`` pin shape in the abstract. On r11 the straps are centred 0.272 um (VDD)
+and 0.240 um (VSS) west of their points, so a VDD point lies on the east edge of its strap
+(``check_lef.py``, r16). The grid script now puts each strap's centre on its point
+(VDD) or 0.032 um from it (VSS), from the closure run on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Position
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 a net
+     - follow-pin rails on the cell rows
+   * - M5
+     - vertical
+     - 0.12, pairs 0.072 apart
+     - 5.4
+     - over the cells and across every SRAM, down to its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.544
+     - 6.4 a net
+     - full width of the die, ends are pins on the west and east edges
+   * - M7
+     - vertical
+     - 0.544
+     - 8.0 a net
+     - full height of the die, pins, one strap of each net through every feed point
+
+The straps take 21.9% of the M6 tracks and 16.9% of the M7 tracks (limit 30% each), measured by
+``flow/scripts/strap_share.tcl`` on the r11 database (r16). A track counts as taken when a
+minimum-width wire on it would break the spacing that the strap's width needs.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` and ``pclk`` are asynchronous. No path between them needs timing at the top level beyond
+the bounds in the block's SDC. The insertion delay below is measured from the clock port to the
+clock pins of the block's registers, clock gates and SRAMs, without derates (r16, rising edge).
+The mean is the mean over the registers, which the SDC uses. It equals sign-off's figure on r11
+at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``clk``
+     - SS
+     - 578.1
+     - 524.5
+     - 630.0
+     - 105.5
+   * - ``clk``
+     - TT
+     - 437.7
+     - 397.7
+     - 481.1
+     - 83.5
+   * - ``clk``
+     - FF
+     - 357.8
+     - 322.6
+     - 395.1
+     - 72.6
+   * - ``pclk``
+     - SS
+     - 110.0
+     - 105.6
+     - 117.5
+     - 11.9
+   * - ``pclk``
+     - TT
+     - 80.0
+     - 76.7
+     - 85.8
+     - 9.1
+   * - ``pclk``
+     - FF
+     - 63.9
+     - 61.0
+     - 68.7
+     - 7.7
+
+At TT and FF the earliest ``clk`` pin is an SRAM's (bank A3), which is clocked early on purpose.
+The latest are the ``stack_threshold`` register blocks behind four balance buffers. Sign-off
+found the registers on port paths within its bar of the mean at every corner on r11.
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the
+clock pin:
+
+- patch bus: 613 ps outside the block each way, so the fetch block's registers must be clocked
+  with the block's mean arrival (578.1 ps after the block's ``clk`` pin at SS)
+- pixel bus: 424 ps outside each way, APB 4.5 ns each way on ``pclk``
+- scan ports: 471 ps (``scan_in[15]`` and ``scan_out[15]`` 4.5 ns on ``pclk``) in ``func``,
+  4 ns in ``shift``
+- the lower bound of every input and output delay is 0 from the same mean
+
+In the hand-off SDC each port delay names a ``-reference_pin``, the clock pin of the register
+nearest the mean at every corner, and a comment gives the mean per corner. The SDC reads into
+a session without ``/opt/signoff``, and with the hand-off netlist and SPEF it gives sign-off's
+slack in ``func`` (r16: setup -75.6 ps at SS, hold -59.6, -57.7 and -54.2 ps at SS, TT and FF).
+
+The Liberty views time the ports from the ``clk`` and ``pclk`` pins, with the insertion delay
+inside every arc. They are written without the SDC's port drivers, because the model writer
+counts the clock port's driver into every arc: with the drivers, every clock-to-output arc at SS
+grew by 21 ps on ``clk`` and 10 ps on ``pclk`` (r16). The writer also sets the SDC's derates
+aside, so the views carry none. The chip applies its own drivers and derates. Port figures of the views (r16; outputs at
+2.88 fF, the least load of their tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - patch inputs, setup to ``clk`` (largest)
+     - -360.8
+     - -248.3
+     - -179.2
+   * - patch inputs, hold from ``clk`` (largest)
+     - 502.2
+     - 393.6
+     - 332.5
+   * - ``patch_ready``, ``clk`` to output
+     - 792.4
+     - 590.6
+     - 474.9
+   * - pixel outputs, ``clk`` to output (largest)
+     - 816.0
+     - 594.6
+     - 466.6
+   * - ``pix_ready``, setup to ``clk`` / hold from ``clk``
+     - -186.1 / 473.4
+     - -154.7 / 357.7
+     - -133.8 / 291.8
+   * - APB inputs, setup to ``pclk`` / hold from ``pclk``
+     - 544.4 / 26.3
+     - 375.3 / 27.7
+     - 279.4 / 26.6
+   * - APB outputs, ``pclk`` to output (largest)
+     - 464.1
+     - 329.1
+     - 251.5
+
+The hold figures are large because the inputs reach their first flops within a short distance
+while the clock takes its full insertion delay. An input must therefore hold its value until
+about the block's mean arrival after the edge at the ``clk`` pin.
+
+The Liberty views model the ``func`` mode only. Scan shift at the top is timed with the netlist,
+the SPEF and ``bm3d_ht_shift.sdc``.
+
+Resets
+------
+
+- ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk``
+  cycles. A shorter pulse has an undefined effect.
+- ``clk`` must run while ``rst_n`` is low, and ``pclk`` while ``presetn`` is low, because both
+  resets are synchronized in their own domain and used as synchronous resets. Assertion and
+  release take effect three or four ``clk`` cycles later in the core and two or three ``pclk``
+  cycles later on the APB side.
+- While the core is in reset, ``patch_ready`` and ``pix_valid`` are low. After release the core
+  clears its band (256 cycles) and waits for a configuration transfer from the APB side before
+  ``patch_ready`` rises. It then discards beats until one carries both ``patch_start`` and
+  ``patch_sof``.
+- While the APB side is in reset, ``apb_pready`` is low. The core keeps its configuration and
+  goes on working.
+- Both reset ports are timed at the block as asynchronous inputs bounded to one cycle of their
+  clock, with no hold check.
 
 Test
 ----
 
-- Scan has 16 chains: 15 on ``clk`` and chain 15 on ``pclk``. ``scan_en`` selects shift and
-  ``scan_mode`` holds the SRAMs disabled. Both are 0 in functional mode.
-- Scan flops are ASAP7 SDFH cells, whose output is inverted, so each chain inverts data an odd
-  or even number of times according to its length. The chain lengths come with the netlist.
+The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. The lengths
+below are from the scan shift simulation on the final netlist of r12, which is byte for byte
+that of r11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inverted at ``scan_out``
+   * - 0 to 6, 8 to 13
+     - ``clk``
+     - 2,133
+     - yes
+   * - 7, 14
+     - ``clk``
+     - 2,134
+     - no
+   * - 15
+     - ``pclk``
+     - 216
+     - no
+
+- Every flop is an SDFH, whose output is inverted, so a chain of odd length returns its data
+  inverted. The chains hold no other inverter.
+- Shift runs at 100 MHz on both clocks (``clk`` at 10 ns in ``shift``). A chain is loaded with
+  as many shift cycles as it has flops.
+- ``scan_en`` high selects shift in every flop and opens every clock gate through its test
+  enable. It is 0 in functional mode.
+- ``scan_mode`` is static in test and holds every SRAM disabled. It is 0 in functional mode.
+- The block has two constrained modes, ``func`` and ``shift``. A capture cycle in test is not
+  constrained by the block's SDC.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power in ``func`` at TT on the bench's sustained workload
+     - 116.1 mW, of which SRAMs 56.6 mW (estimate), clock 18.9 mW, leakage 1.5 mW
+     - sign-off on r11
+   * - Power in ``shift``
+     - not measured
+     -
+   * - Static IR drop, VDD
+     - 1.32% (9.27 mV), with the supply over the M7 pin shapes (estimate)
+     - sign-off on r11
+   * - Static IR drop, VSS
+     - 0.77%, with the supply over the M7 pin shapes (estimate)
+     - sign-off on r11
+   * - Static IR drop with the 108 feed points as the only sources
+     - to be measured on the closure run
+     -
+
+The drops of the chip down to the feed points and of the block beyond them add, so the chip
+can take only what these figures leave of the 2.5% per rail.
+
+Abstracts and typical-only models
+---------------------------------
+
+These figures are estimates, because they rest on an abstract or on a model that has only a
+typical corner:
+
+- every slack figure on a path through an SRAM: the fakeram Liberty views are typical only, so
+  sign-off uses them at SS and FF with a 10% derate (no port arc of the block's Liberty views
+  passes an SRAM)
+- the SRAM share of the power (56.6 mW) and through it the total
+- the IR drop, which takes the specification's 3 mW for each 256x128 macro and 2 mW for each
+  64x256 macro
+- DRC and LVS at the SRAMs, which are abstracts in the layout and black boxes in LVS
+
+The block's own views are abstracts too. Its Liberty has only port arcs, no power and no
+derates, and its LEF has no routing detail. A chip figure that rests on them is an estimate
+until the chip is timed flat with the netlist and SPEF.
+
+What was not checked
+--------------------
+
+- The Liberty views were not compared with flat timing of the block inside a chip.
+- The abstract was placed and routed to in a test floorplan at TT only, with the block's supply
+  pins joined by name and no chip grid.
+- In ``shift``, the readback leaves the registers behind clock gates untimed, because OpenSTA
+  passes no edge through a gate whose test enable is held at 1 (39,929 endpoints on r16).
+  Sign-off times them. The ``shift`` SDC's reference pin was chosen over the other registers,
+  whose mean at SS is 570.8 ps against 578.1 ps over all.

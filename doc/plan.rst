@@ -452,7 +452,7 @@ Pins
      - M6, between the straps
    * - East
      - pixel bus and APB, with ``pclk`` and ``presetn``
-     - 129
+     - 128
      - M4
    * - South
      - scan

@@ -1,34 +1,27 @@
 set build $::env(BUILD)
 set view $::env(VIEW)
-set output $::env(OUTPUT)
-file delete -force $output
+set outputs $::env(OUTPUT)
+file delete -force {*}$outputs
+set_thread_count $::env(NUM_THREADS)
 
 # LIBRARIES
-# A Liberty view is written in a session that holds its own corner alone.
-# With both corners loaded, write_timing_model gives the fast view the slow clock-to-output.
-if {$view eq "liberty"} {
-  set_thread_count $::env(NUM_THREADS)
-  set corner $::env(CORNER)
-  define_corners $corner
-  foreach library [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $library
-  }
-  read_db $build/7_final.odb
-} elseif {$view eq "sdc"} {
+# A Liberty view is written in a session that holds its own corner alone (CORNERS).
+# With several corners loaded, write_timing_model gives the fast view the slow clock-to-output.
+if {$view in {liberty sdc}} {
   source [file join [file dirname [info script]] libraries.tcl]
-  read_db $build/7_final.odb
-} else {
-  set_thread_count $::env(NUM_THREADS)
-  read_db $build/7_final.odb
 }
+read_db $build/7_final.odb
 
 # CONSTRAINTS
 # The SDC is read as after the clock tree, so that clocks are propagated and port budgets count from the mean clock arrival.
-if {$view eq "liberty"} {
-  read_spef $::env(SPEF)
+if {$view in {liberty sdc}} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(VIEWS)/bm3d_ht_$corner.spef
+  }
   set ::clock_tree_built 1
-
-  # write_timing_model adds the clock port's driver into every arc, and OpenSTA has no command that removes a driver.
+}
+if {$view eq "liberty"} {
+  # write_timing_model adds the clock port's driver into every arc (21 ps on clk at SS, run r16), and OpenSTA has no command that removes a driver.
   # The SDC's set_driving_cell is therefore skipped while it is read, and the model's ports are ideal.
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
@@ -37,8 +30,6 @@ if {$view eq "liberty"} {
   rename sdc_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
 } elseif {$view eq "sdc"} {
-  read_spef $::env(SPEF)
-  set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 }
@@ -46,7 +37,7 @@ if {$view eq "liberty"} {
 # VIEWS
 switch $view {
   lef {
-    write_abstract_lef -bloat_occupied_layers $output
+    write_abstract_lef -bloat_occupied_layers $outputs
   }
   netlist {
     # Fillers and taps have no function and no timing.
@@ -58,19 +49,52 @@ switch $view {
         }
       }
     }
-    write_verilog -remove_cells $physical_only $output
+    write_verilog -remove_cells $physical_only $outputs
   }
   spef {
-    # The kit has one RC set, so this one SPEF serves both the SS and the FF corner.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-    write_spef $output
+    # The kit has one set of extraction rules, so the SS, TT and FF files hold the same extraction.
+    source [file join [file dirname [info script]] rcx.tcl]
+    extract_routed [lindex $outputs 0]
+    foreach spef [lrange $outputs 1 end] {
+      file copy [lindex $outputs 0] $spef
+    }
   }
   liberty {
-    write_timing_model -library_name bm3d_ht_$corner -cell_name bm3d_ht $output
+    if {[llength $corners] != 1} {
+      error "views: a Liberty view needs one corner, not $corners"
+    }
+    write_timing_model -library_name bm3d_ht_$corners -cell_name bm3d_ht $outputs
   }
   sdc {
-    write_sdc -no_timestamp $output
+    # Insertion delay per corner
+    set notes {}
+    foreach clock {clk pclk} {
+      set arrivals {}
+      foreach corner $corners {
+        lappend arrivals [format "%s %.1f ps" [string toupper $corner] [mean_clock_arrival $clock $corner]]
+      }
+      lappend notes "# Mean arrival of $clock at its registers after the $clock port: [join $arrivals {, }]."
+    }
+
+    # at_mean_arrival resolved each port delay to the register clock pin nearest the mean at every corner; write_sdc keeps
+    # that pin, so the SDC stands alone.
+    write_sdc -no_timestamp $outputs.written
+    set handle [open $outputs.written]
+    set lines [split [string trimright [read $handle]] "\n"]
+    close $handle
+    file delete $outputs.written
+    set first [lsearch -glob $lines {set_input_delay *}]
+    set notes [linsert $notes 0 "# Port delays count from the mean clock arrival, given by the -reference_pin of each delay."]
+    set handle [open $outputs w]
+    puts $handle [join [concat [lrange $lines 0 $first-1] $notes [lrange $lines $first end]] "\n"]
+    close $handle
+
+    # Spread of the latency at each corner, without derates, for the integration notes
+    unset_timing_derate
+    foreach corner $corners {
+      puts "views: clock latency at $corner"
+      report_clock_latency -scenes $corner
+    }
   }
   default {
     error "views: unknown view $view"
@@ -78,6 +102,8 @@ switch $view {
 }
 
 # Extraction and the writers can end without an error and without a file.
-if {![file exists $output]} {
-  error "views: $output was not written"
+foreach output $outputs {
+  if {![file exists $output]} {
+    error "views: $output was not written"
+  }
 }
