@@ -136,7 +136,7 @@ $(BUILD)/4_global_place.odb: $(BUILD)/global_place.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/global_place.tcl 2>&1 | tee $(BUILD)/logs/4_global_place.log
 
 $(BUILD)/place.stamp: $(BUILD)/4_global_place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/4_global_place.odb $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/clone_clock_gates.tcl $(SCRIPTS)/scan_enable_tree.tcl $(SCRIPTS)/save_image.py,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/4_global_place.odb $(SDC_FUNC) $(SCRIPTS)/place.tcl $(SCRIPTS)/design_area.tcl $(SCRIPTS)/clone_clock_gates.tcl $(SCRIPTS)/scan_enable_tree.tcl $(SCRIPTS)/save_image.py,)
 
 $(BUILD)/5_place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log

@@ -37,28 +37,15 @@ estimate_parasitics -placement
 report_corners "placed"
 
 # REPORTS
+source [file join [file dirname [info script]] design_area.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set slvt 0
-set cell_area 0.0
-set tap_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
-    set tap_area [expr {$tap_area + $area}]
-  } else {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-}
+set areas [design_area $block]
+set cells [dict get $areas cells]
+set slvt [dict get $areas slvt_cells]
+set cell_area [dict get $areas cell_area]
+set tap_area [dict get $areas tap_area]
+set macro_area [dict get $areas macro_area]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set report [open $build/reports/place.txt w]
