@@ -44,6 +44,7 @@ own-checks: $(BUILD)/7_final.odb gds
 	DATABASE=$(BUILD)/7_final.odb TECH_LEF=$(TECH_LEF) REQUIRE_CHAINS=1 $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_final.txt || status=1; \
 	$(MAKE) --no-print-directory check-gds || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory scan-sim-4state || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
