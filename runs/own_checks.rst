@@ -51,3 +51,39 @@ These failing runs were made before the simulation compiled with ``-fno-gate`` (
 r11, where Verilator 5.046 stopped with an internal error on the SRAM model); the flag changes
 only Verilator's optimization, not what the script compares, and the failing cases were not
 run again with it.
+
+Port registers (``check_floorplan.tcl``, section PORT REGISTERS). On run r15's placed database
+with ``CHECK_FAULT=port_register``, which moves the ``patch_feed`` register to the die's centre:
+
+.. code-block:: text
+
+   FAIL: register u_pipeline.u_patch_input.pin_feed$_DFF_P_ is 119.6 um from port patch_feed, bound 56 um
+   check_floorplan: 1 failures
+
+The first version of the section also failed on r11's final database, 25 times (``patch_feed``
+368.6 um from its pin).
+
+Feed points inside their straps (``check_floorplan.tcl``, section FEED POINTS AND STRAP SHARE),
+on r15's placed database, whose straps stood half a strap west of the points:
+
+.. code-block:: text
+
+   FAIL: no VDD strap on M7 at the feed point (10, 20)
+   FAIL: no VDD strap on M7 at the feed point (10, 60)
+
+Four-state scan shift simulation (``make scan-sim-4state``, Icarus), on a copy of r11's final
+netlist with the scan enable of one flop (``gen_bank[0].u_bank_controller.gen_entry[1].stored[0]``)
+left unconnected, which the chain trace does not look at:
+
+.. code-block:: text
+
+   chain 11 cycle 2133: scan_out x, expected 1
+   SCAN SHIFT FAIL: 16 chains, 1489 mismatches, 1489 unknown
+
+On r11's unchanged netlist: ``SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknown`` (17 minutes,
+one core).
+
+The LEF check (``check_lef.py``) and the SDC read-back (``check_sdc.tcl``) were seen to fail on
+bad inputs in run r16 (``runs/r16_views_handoff.rst``). Each mutant proof harness of
+``tests/mutants/prove_mutants.py`` rejects a mutant that differs at the ports (``--list`` names
+them); the proofs are listed in the README.
