@@ -130,10 +130,48 @@ Runs
      - not reported (incremental global route)
      - 0 router markers after 8 iterations (45,038 after the first)
      - about 28,044 (routed, without fill; +793)
+   * - r14
+     - be67180
+     - clock tree trials (split clock gates; balance to the median), not routed
+     - -147.2 after the tree (estimates, trial 2)
+     - -23.4 after the tree
+     - after repair -20.3 (SS), -42.3 (FF); 13,541 hold buffers
+     - not routed
+     - not run
+     - not measured
+   * - r15
+     - be67180 (netlist of 178403b identical)
+     - routed, extracted, ECO repair (ECO route stopped)
+     - 0.0 placed, -2.8 at global route, -13.0 routed and extracted (flow)
+     - -0.18 routed
+     - 0 at global route; routed -0.8 (TT), -7.3 (FF); 4,597 hold buffers after the tree
+     - 0
+     - 0 router markers after the 5th iteration (45,041 after the first)
+     - 25,251 placed
+   * - r16
+     - be67180
+     - hand-off views on r11's final database
+     - as r11
+     - as r11
+     - as r11
+     - as r11
+     - as r11
+     - as r11
+   * - r17
+     - 178403b
+     - make signoff in one piece from a clean checkout (commit 7149d99): ECO, GDS, views, full sign-off, own checks
+     - -10.4 at global route, -24.1 routed and extracted (flow), 0.0 after the ECO (flow)
+     - -0.17 routed, 0 after the ECO (flow); sign-off -0.35 (52 endpoints, -8.4 ps)
+     - routed -3.1 (TT), -6.2 (FF); after the ECO 0 (flow); sign-off met at every corner (+9.9); 9,009 hold buffers in all
+     - 0
+     - 0 router markers after the ECO's route
+     - 27,704 (sign-off)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
 ``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``, ``r09_routing.rst``,
 ``r09_full_signoff.rst``, ``r10_clock_balance.rst``, ``r11_balanced_tree.rst``,
-``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
-``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``.
+``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, ``r14_clock_tree.rst``, ``r15_closure_tree.rst``,
+``r16_views_handoff.rst``, ``r17_one_piece.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
+``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``, ``r17_placed.png``; routed:
+``r17_routed.png``.

@@ -21,13 +21,13 @@ view.set_config("text-visible", "false")
 view.load_layout(definition, options, True)
 view.max_hier()
 
-# Cell and macro outlines only
-shown = {"OUTLINE"}
+# Cell and macro outlines, or the layers named in SHOW_LAYERS (for a routed design, whose fill covers the core)
+shown = set(os.environ.get("SHOW_LAYERS", "OUTLINE").split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source.split("/")[0].split(" ")[0]
-    properties.visible = any(name.startswith(prefix) for prefix in shown) or "OUTLINE" in properties.source.upper()
+    properties.visible = any(name == prefix or name.startswith(prefix + ".") for prefix in shown) or ("OUTLINE" in shown and "OUTLINE" in properties.source.upper())
     view.set_layer_properties(layer, properties)
     layer.next()
 

@@ -8,62 +8,53 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![placed layout](runs/r11_placed.png)
+![routed layout, M2 to M7](runs/r17_routed.png)
 
-The block is **not signed off**. `make signoff` was run in one piece from a clean checkout of
-commit 0c4f079 (run r12, `runs/r12_one_piece.rst`): it rebuilt the design from the RTL of
-commit be67180 to GDS and the hand-off views, ran the full sign-off (both modes, all corners)
-with `--record` and the project's own checks, in 3 h 53 min. It repeated run r11 byte for byte
-(final DEF, netlist and GDS). The sign-off verdict is SIGNOFF OPEN: 24 checks pass, and slack,
-clocks and electrical are open, each listed in `signoff/pending` with its figure and cause;
-hold leads. An ECO stage on the routed database now follows detailed routing (trial r13 on
-r11's route, run by hand, `runs/r13_eco_trial.rst`): in the flow's own extraction it leaves
-setup at -25.7 ps at SS, hold at -4.1 ps at FF on four endpoints and none missed at SS, and
-34 pins over the slew limit at SS, against sign-off's -75.6 ps, -59.6 ps and 281 pins before
-it; 5 clock pins stay over the stage's own 70 ps bar at SS (the flow loads no TT view; sign-off
-found 43 over 60 ps at TT before). Sign-off's timing checks on that result (`--only`) agree: hold
-misses only at FF, by 4.1 ps on two endpoints; setup misses by 25.7 ps at SS on 111
-endpoints; slew misses on 34 pins at SS only. The stage has not yet run under make or through a
-full sign-off run.
+The block is **not signed off**. Run r17, `make signoff` in one piece from a clean
+checkout of commit 7149d99 (`runs/r17_one_piece.rst`), built the redesigned clock tree, routed,
+ran the ECO stage under make, wrote and checked the hand-off views, and ran the full sign-off:
+SIGNOFF FAIL with 25 checks passed. Hold is met at every corner (r11: -54 to -60 ps), clocks
+pass, and IR drop passes with the grid fed at the 108 feed points only. Setup misses at SS by
+8.4 ps on 52 patch input registers (`slack` failed because its pending row had been taken out
+before the run, on the flow's own figures), and 5 pins stay over the slew limit at SS
+(`electrical`, open). The own checks fail on utilization, 50.52% against 50%.
 
-**RTL freeze** is declared at commit be67180: the RTL (`rtl/`) has not changed since that
-commit, and later RTL changes need a reason from a report, a review or a failing test. The
-freeze figures are in `doc/plan.rst` (section Outline): synthesized area with scan flops
-24,029.7 um2, growth to the routed design 13.4%, and the 50% outline 237.654 x 356.400 um (1.500:1) with its
-VDD and VSS feed points. They are not yet in the locked limits file, which this project does
-not edit.
+The RTL is frozen at commit be67180. Commit 178403b later moved the transforms' shared
+coefficient tables and carry-save helpers into one include file; the synthesized netlist is byte
+for byte the same. The freeze figures (`doc/plan.rst`, section Outline) are in the locked limits:
+the die is fixed at 237.654 x 356.400 um, and the grid is fed only at the 54 VDD and 54 VSS points
+on M7 that the limits list.
 
 ## Targets and measured results
 
-Placed, clock-tree, global-route and routed figures come from run r11 (RTL of commit be67180,
-flow of commit 96fe5ee, `runs/r11_balanced_tree.rst`), which run r12 (`make signoff` from a
-clean checkout of commit 0c4f079) repeated byte for byte. Sign-off figures come from the full
-runs on r11's and r12's final databases (`runs/r11_signoff.rst`, `runs/r12_one_piece.rst`,
-`runs/signoff.csv`), which gave the same figures and also ran the bench, mutants and coverage on
-the same RTL. The ECO trial's figures (r13) are in its own rows below the table.
+Figures come from run r17 (`runs/r17_one_piece.rst`): `make signoff` in one piece from a clean
+checkout of commit 7149d99 (RTL of commit 178403b), its full sign-off run (`runs/signoff.csv`)
+and the own checks. Function figures (bench, mutants, coverage) come from the same sign-off run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, placed WNS no worse than -47 ps (5%) | placed WNS -19.7 ps, TNS -0.33 ns; routed and extracted SS -75.6 ps, 21 endpoints, TNS -0.40 ns (FF and TT clean) | r11 placement (ideal clocks); sign-off slack |
-| Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload`, full run r11 |
-| Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload`, full run r11 |
-| Hold at every corner | >= 0 with 8 ps uncertainty | SS -59.6 ps (635 endpoints), TT -57.7 ps (1,580), FF -54.2 ps (3,092), func and shift alike; 18,546 hold buffers after the tree | sign-off slack, r11 |
-| Clocks | port registers within 5% of the period of the mean; clock-pin slew at TT at most 60 ps | port registers within the bar at every corner; clock-pin slew 84.9 ps at TT at 43 of 32,213 pins | sign-off clocks, r11 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | every port buffered; max slew over 0.32 ns at 281 pins at SS (16 TT, 11 FF), worst 1.45 ns on the `scan_mode` buffer tree, 243 below 0.4 ns | sign-off electrical, r11 |
-| Utilization | 50% | 45.39% placed, 48.41% routed | r11, `check_floorplan.tcl` |
-| Routing | no marker, nothing above M7 | 0 router markers after 6 iterations (43,469 after the first); GDS without V7, M8, V8, M9; sign-off routing passes (0 opens, shorts or rule violations, 1,379,652 um of wire, 1,823,197 vias) | r11; `check_gds_layers.py`; sign-off routing |
-| DRC and LVS | clean | drc passes (the deck on 185 of the die's 925 windows); lvs passes (SRAMs as black boxes; ASAP7 has no LVS deck, so wires were traced to pins) | sign-off drc, lvs, r11 |
-| Equivalence | final netlist equal to the synthesized netlist and to the RTL | equiv passes; rtl passes on every item (its only miss was the stale pending row from r09) | sign-off equiv, rtl, r11 |
-| Gate-level simulation | synthesized and final netlists | passes, 20 of 20 items | sign-off gatesim, r11 |
-| Scan | 16 chains, shift through all | 16 chains of 2,133 or 2,134 flops on `clk` and 216 on `pclk`; shift simulation passes on the final netlist | r11, `scan_shift.py` |
-| Outline | 1.5:1, long side north to south | 241.056 x 362.880 um (1.505); 50% outline at RTL freeze 237.654 x 356.400 um | r11, `freeze_outline.tcl` |
-| Cells | ceiling 100,000, size bar 150,000 | 149,068 (139,374 without buffers and ties) synthesized | sign-off size, r11 |
-| SLVT share | at most 28% | 0.62% placed, 1.12% routed | r11 |
-| Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | r11, `check_floorplan.tcl` |
-| Power and static IR drop | IR drop at most 2.5% per rail | 116.1 mW at TT on the workload (56.6 mW in the SRAMs, 18.9 mW clock); IR drop 1.32% on VDD and 0.77% on VSS (the supplies over their M7 pin shapes) | sign-off power, ir, r11 |
-| Layers | M1 to M7 only | technology LEF without M8, M9, V7, V8 and the V9 and Pad above them | set-up script |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 caught (five survivors, see below) | sign-off mutants, r11 |
-| Coverage | 90% lines and branches | 99.88% lines, 99.82% branches | sign-off coverage, r11 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | sign-off setup at SS -8.4 ps on 52 endpoints (0.35 ns in all), all patch input registers; TT and FF met; flow's extraction after the ECO 0.0 ps | sign-off slack, r17 |
+| Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload`, r17 |
+| Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload`, r17 |
+| Hold at every corner | >= 0 with 8 ps uncertainty | met at SS, TT and FF, func and shift; 5,061 hold buffers after the tree, 9,009 in all | sign-off slack, r17 |
+| Clock tree (plan, section Clock tree) | insertion <= 560 ps SS; spread <= 35/22 ps SS/FF; gate lead <= 100 ps; SRAM lead >= 25 ps FF; <= 5,000 hold buffers after the tree | 519.2 ps; 62.9/35.8 ps; 76 to 138 ps; 26.1 to 45.3 ps; 5,061 | `clock_targets.tcl` after the ECO, r17 |
+| Clocks | port registers within 5% of the period of the mean; clock-pin slew at TT at most 60 ps | port registers within the bar at every corner (patch registers 45.0 ps before the mean at SS, bar 47.2 ps); clock-pin slew 46.8 ps at TT, 0 of 32,213 pins over | sign-off clocks, r17 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | max slew over 0.32 ns at 5 pins at SS (worst 0.350 ns), TT and FF clean; capacitance and fanout clean | sign-off electrical, r17 |
+| Utilization | 50% | 50.52% by the own check's definition | r17, `check_floorplan.tcl` |
+| Outline | 237.654 x 356.400 um, fixed at RTL freeze | 237.654 x 356.400 um (1.500:1) | r17; sign-off goals |
+| Port registers | within a quarter of the port budget of wire (plan, section Port registers) | patch 1.7 um (bound 56), pixel 4.6 um (92), core scan 16.6 um (88), pclk scan 242.4 um (834) | r17, `check_floorplan.tcl` |
+| Routing | no marker, nothing above M7 | 0 router markers after the ECO's route; sign-off routing passes (0 opens, shorts or rule violations, 1,382,875 um of wire, 1,820,401 vias) | r17; sign-off routing |
+| DRC and LVS | clean | drc passes; lvs passes (SRAMs as black boxes; ASAP7 has no LVS deck, so wires were traced to pins) | sign-off drc, lvs, r17 |
+| Equivalence | final netlist equal to the synthesized netlist and to the RTL | equiv and rtl pass | sign-off, r17 |
+| Gate-level simulation | synthesized and final netlists | passes, 20 of 20 items | sign-off gatesim, r17 |
+| Scan | 16 chains, shift through all | 15 chains of 2,133 or 2,134 flops on `clk` and 216 on `pclk`; two-state (in the run) and four-state (by hand) simulations pass, 0 unknown | r17, `scan_shift.py` |
+| Cells | size bar 150,000 (planned cells, corrected at freeze) | 149,068 synthesized; 172,563 in the final design | sign-off size; own check, r17 |
+| SLVT share | at most 28% | 1.11% routed | r17 |
+| Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | `strap_share.tcl`, r17 views |
+| Power and static IR drop | IR drop at most 2.5% per rail, fed at the 108 feed points | 131.5 mW at TT on the workload (leakage 1.6 mW); IR drop 2.27% on VDD (15.9 mV at bank A2) and 2.11% on VSS, fed at the feed points only | sign-off power, ir, r17 |
+| Layers | M1 to M7 only | technology LEF without M8, M9, V7, V8; GDS without them | set-up script, `check_gds_layers.py` |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 caught; of the five survivors three proved equivalent, one on its control part, one unproved | sign-off mutants, r17; `tests/mutants/` |
+| Coverage | 90% lines and branches | 99.87% lines, 99.82% branches (the inverse Haar's saturation uncovered) | sign-off coverage, r17 |
 
 ## Status
 
@@ -77,33 +68,55 @@ Done:
   (`tests/xcheck/`), mutants and coverage in CI.
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow from the
   seven-layer set-up to GDS and the hand-off views (`flow/`), with the project's own checks.
-- The first full sign-off run on a routed design (r11), recorded in `runs/signoff.csv`.
-- `make signoff` in one piece from a clean checkout (r12, commit 0c4f079): 233 minutes, 25.9 GB
-  in its largest process, byte for byte the same design as r11 and the same sign-off figures.
-- An ECO stage on the routed database (`flow/scripts/eco.tcl`, `eco_route.tcl`), tried by hand
-  on r11's route (r13, `runs/r13_eco_trial.rst`).
+- The clock tree redesigned at its cause (runs r14, r15 and r17, `doc/plan.rst` section Clock
+  tree): clock gates split into 1,827 copies of at most 16 registers each, so that every gate is
+  a sink at the bottom of the tree; free leaves balanced to the median (741 buffers, against
+  4,103 on r11); scan chains reordered by clock leaf after the tree (leaf crossings from 21,533
+  to 4,920); SRAM clock pins moved up the tree until each SRAM is clocked ahead of its input
+  registers. Hold buffers after the tree fell from 18,546 (r11) to 5,061, and 9,009 in all with
+  the ECO's (r11 and its ECO trial: 29,009).
+- Port registers: the patch and pixel registers are held at their pins through global placement
+  and each core scan chain starts and ends at its pins; the floorplan check holds each to a bound
+  from its port budget (`doc/plan.rst`, section Port registers). `patch_feed`'s register, 215 um
+  from its pin on r11, is within 2 um.
+- `scan_mode` and `scan_en` are free in the flow's sessions, so repair buffers their trees to
+  the slew limit before routing (r11: 1.45 ns on the `scan_mode` tree), and placement repairs
+  slew and capacitance with a fifth in hand.
+- The ECO stage runs under make between detailed routing and fill: extraction, clock figures at
+  each corner, upsizing of clock drivers over 55 ps at TT (listed by a TT session), electrical,
+  setup and hold repair at SS, TT and FF on extracted parasitics, and a detailed route of every
+  net (skipped when it changes no cell).
+- Clock figures per clock at SS, TT and FF after the tree, the route and the ECO
+  (`flow/scripts/clock_targets.tcl`), one corner a session.
+- The M6 and M7 straps centred on the feed points (they stood half a strap west of them up to
+  r15); the floorplan check wants each point inside its strap.
+- Hand-off views from make (r16 on r11's database, r17 on the final one): GDS, LEF abstract
+  checked and placed in a test floorplan, Liberty at SS, TT and FF each from its own session,
+  SPEF per corner, netlist, an SDC per mode that reads without the sign-off helper, and the
+  measured strap share.
 
-Open (each with its figure and cause in `signoff/pending`):
+Open:
 
-- Hold (`slack`): -54 to -60 ps at every corner on runs r11 and r12, 635 to 3,092 endpoints.
-  The balance buffers were sized at SS only, so at FF leaves behind several of them come late;
-  the SRAM clock nets are chosen among late leaves. The ECO trial (r13) brought hold to -4.1 ps
-  at FF (four endpoints) and none at SS in the flow's own extraction; sign-off's timing check on
-  it found -4.1 ps at FF on two endpoints and no miss at SS or TT.
-- Setup (`slack`): -75.6 ps at SS on 21 endpoints on r11 and r12; the worst are
-  `stack_write_data` registers fed from `stack_threshold`'s pick. After the ECO trial: -25.7 ps
-  on the same kind of path, but on 111 endpoints (sign-off's timing check), since the hold
-  buffers used up margin elsewhere.
-- Slew (`electrical`): on r11 and r12 the `scan_mode` buffer tree, held constant in `func`, was
-  never repaired (1.45 ns); 243 pins were between 0.32 and 0.4 ns after routing. The ECO trial
-  repairs the tree; 34 pins stay over 0.32 ns in the flow's report (worst 0.387 ns).
-- Clock-pin slew at TT (`clocks`): 84.9 ps at 43 pins behind the last balance buffers on r11
-  and r12; the ECO trial upsizes those buffers (5 clock pins over its 70 ps bar at SS after it).
-- The ECO stage is in `make signoff`'s chain since commit 6cb5cb2 but has run only by hand
-  (r13); no full sign-off run and no one-piece `make signoff` include it yet. It raises
-  utilization from 48.41% to 49.32% (10,463 hold buffers), which moves the freeze figures.
-- The locked limits do not yet carry the freeze outline and feed points (`doc/plan.rst`).
-- The netlist is within the size bar but three times the plan's 50,000 instances.
+- Setup at SS (`slack`, sign-off FAIL on r17, now a pending row): -8.4 ps on 52 patch input
+  registers. The input registers keep their early clock leaves for their input hold, the hold
+  repair still put up to six buffers on each patch input, and sign-off's reference register for
+  the port budgets differs from the one in the flow's two-corner sessions, where these paths
+  showed met. Next: time the port paths in the flow against sign-off's reference, and trade the
+  input registers' clock lead against the hold buffers.
+- Slew (`electrical`): 5 pins between 0.32 and 0.35 ns at SS after the ECO's final route; the
+  ECO repairs slew on estimated parasitics with a 5% margin.
+- Utilization 50.52% against the 50% target (own check fails): the frozen outline was sized on
+  r11's cells, and r17 has about 450 um2 more. The 1,694 clock gate copies and their enable
+  buffers came in where r11's 4,103 balance and 9,500 hold buffers went out; the ECO's 3,948
+  hold buffers at a 15 ps margin (about 345 um2, where the extracted misses were at most 6.2 ps)
+  are the clearest excess.
+- Clock tree targets missed: the spread of register arrivals (62.9 ps at SS, 35.8 ps at FF
+  between the 1st and 99th percentile after the ECO), the lead of the slowest clock gates (138 ps
+  at SS) and the hold buffer count after the tree (5,061 against 5,000).
+- `make signoff` in one piece with SIGNOFF PASS and every own check passing has not been
+  reached. The lock check is N/A in a clone outside the project folder; in the working copy
+  `signoff lock` passes.
+- Release 1.0 waits for it.
 
 ## Known weaknesses
 
@@ -129,28 +142,35 @@ Open (each with its figure and cause in `signoff/pending`):
   frame whose first group is not at the top) can make the block send wrong rows or stall.
 - The four-state run reads the kit's fakeram_256x128 model through a filter that drops one
   specify line that Icarus cannot parse.
-- The clock tree: the tree builder balances gated and free branches coarsely, so
-  `clock_balance.tcl` delays early register leaves (4,103 buffers on r11). It leaves the clock
-  gates themselves early, so enable paths lose about 120 ps, and it picks each SRAM's clock
-  net among the late leaves near it, so SRAM inputs miss hold at FF (`runs/r11_balanced_tree.rst`).
-- Hold is repaired after the tree and then in the ECO stage: in incremental global routing each
-  hold buffer reroutes, so that repair was taken out after it stalled on r11. The ECO's hold
-  repair uses estimated parasitics for the nets it changes, and the real routes then left four
-  endpoints short by up to 4.1 ps at FF (r13). Its detailed route destroys every wire and
-  routes all nets again from their guides, since rerouting only the touched nets stopped twice
-  with DRT-1231 at an untouched pin; that costs a full detailed route (31 minutes, 26 GB).
-- The ECO stage judges clock-pin slew at SS against a bar (70 ps) scaled from one pin's TT to
-  SS ratio on r11, not at TT, where the limit is.
-- The scan shift simulation runs in Verilator, which has two states: an unflushed path shows as
-  a mismatch from random initial values, not as an unknown, and it now compiles with
-  Verilator's gate optimization off. The Icarus variant
-  (`python3 flow/scripts/scan_shift.py NETLIST --simulator icarus`, about 20 minutes) is not
-  part of `make signoff`.
-- `dct_forward` and `dct_inverse` each hold the same coefficient tables and carry-save helper
-  functions (about 90 lines, found by the duplicate-code scan); `freeze_outline.tcl` repeats the
-  area loop of `place.tcl` (10 lines). One shared piece would serve each pair.
-- Sign-off's drc ran the deck on a sample of the die's windows (185 of 925 on r09); IR drop was
-  computed with the supplies over their M7 pin shapes, not with the feed points as sources.
+- The clock tree builder puts the clock gates and SRAMs on one tree and the free registers on
+  another, and aligns the gates' clock pins with the free registers, so gated registers end a
+  gate's delay (about 85 ps at SS) later. `clock_balance.tcl` delays the free leaves to the
+  median, measured at SS; the spread of register arrivals stays over the plan's target (62.9 ps
+  at SS and 35.8 ps at FF between the 1st and 99th percentile after the ECO on r17).
+- The SRAM clock pins are moved up the tree by script until each SRAM leads its input registers
+  by 45 ps at SS. The pins then hang on trunk nets, and their own slew is up to 88 ps at SS (the
+  sign-off clock-pin check counts register pins only).
+- The ECO's hold repair works on estimated parasitics for the nets it changes; with its 15 ps
+  margin at three corners it added about 3,950 buffers on r17, more than the extracted misses
+  needed (-6.2 ps at FF), which put utilization over 50%. Its electrical repair left 5 pins over
+  the slew limit after the final route. RSZ-0032 reports far fewer hold buffers than it inserts
+  (482 logged, 3,948 inserted on r17), so the clock figures count instances instead.
+- The ECO stage's detailed route destroys every wire and routes all nets again from their
+  guides, since rerouting only the touched nets stopped twice with DRT-1231 at an untouched pin
+  (r13); that costs a full detailed route (26 minutes, 25.7 GB on r17).
+- The hand-off SDC keeps the reference register that the sign-off helper chose with three
+  corners loaded; read back at SS it gives -9.6 ps of setup on a port path where the project's
+  SDC in a one-corner session gives +0.04 ps (r17). OpenSTA passes no clock edge through a clock
+  gate whose test enable is held at 1, so the shift read-back leaves 39,929 endpoints untimed
+  (r16).
+- The scan shift simulation in `make signoff` runs in Verilator, which has two states: an
+  unflushed path shows as a mismatch from random initial values, not as an unknown.
+  The four-state Icarus run (`make scan-sim-4state`, 17 minutes) is now part of the own checks;
+  on r17's final netlist, run by hand outside the one-piece run (whose checkout predates it), it
+  passes with 0 unknowns.
+- The search for the SRAMs' input registers is written twice, in `cts.tcl` and in
+  `clock_targets.tcl` (6 lines, found by the duplicate-code scan).
+- Sign-off's drc runs the deck on a sample of the die's windows.
 
 ## Running
 
@@ -167,33 +187,31 @@ database. It takes about 20 minutes on 15 cores.
 
 `make signoff` rebuilds from a clean checkout to GDS (synthesis, floorplan, scan, placement,
 clock tree, global and detailed routing, the ECO stage on the routed database, fill, GDS),
-writes the hand-off views
-(`build/flow/views/`: GDS, LEF, Liberty at SS and FF each from its own session, netlist, SPEF,
-SDC of each mode), runs the full `signoff run` with `--record` (which adds the run to
-`runs/signoff.csv`), and then the project's own checks:
-`check_floorplan.tcl` on the final database (utilization, outline, pins, macros, chains, strap
-share, SLVT share), `check_gds_layers.py` (no shape on M8, M9, V7 or V8) and the scan shift
-simulation through all 16 chains (`flow/scripts/scan_shift.py`). Each own check was seen to fail
-on a bad input (`runs/own_checks.rst`).
+writes the hand-off views and checks them (`build/flow/views/`: GDS, LEF, Liberty at SS, TT and
+FF each from its own session, netlist, SPEF per corner, SDC of each mode, strap share; the LEF
+check and the SDC read-backs), runs the full `signoff run` with `--record` (which adds the run
+to `runs/signoff.csv`), and then the project's own checks: `check_floorplan.tcl` on the final
+database (utilization, outline, pins, macros, chains, feed points, strap share, port registers,
+SLVT share), `check_gds_layers.py` (no shape on M8, M9, V7 or V8) and the scan shift simulation
+through all 16 chains (`flow/scripts/scan_shift.py`). Each own check was seen to fail on a bad
+input (`runs/own_checks.rst`, `runs/r15_closure_tree.rst`).
 
-Run r12 (`runs/r12_one_piece.rst`) is `make signoff` in one piece from a clean checkout of
-commit 0c4f079, with an empty `HOME`: 3 h 53 min in all, 25.9 GB resident in its largest
-process (`/usr/bin/time -v`). Synthesis 2.5 minutes, floorplan to global placement 3, placement
-9, clock tree with balancing and hold repair 31 (8 threads), global route and repair 10,
-detailed routing 37 (14 threads; other work ran beside it, and r11's took 20), fill and final
-database 1.5, GDS 0.6, views 11, the full sign-off run 118 at 14 jobs, own checks 12 (the scan shift simulation's compile takes 10).
-Thread counts are pinned per stage in `flow/Makefile` (`NUM_THREADS`, `ROUTE_THREADS`,
-`ECO_THREADS`) and `Makefile` (`SIGNOFF_JOBS`), since a stage repeats exactly only at the same
-count. Since commit 6cb5cb2 the chain also holds the ECO
-stage between detailed routing and fill; in its trial (r13) the extraction took 1.5 minutes,
-the repair session 14 at four threads (7.4 GB) and the detailed route 31 at fourteen (26.0
-GB), so a one-piece run would take about 47 minutes more. It has not run under make yet.
+Run r17 (`runs/r17_one_piece.rst`) is `make signoff` in one piece from a clean checkout of
+commit 7149d99, with an empty `HOME`: 3 h 43 min in all, 26.4 GB resident in its largest
+process (`/usr/bin/time -v`). Synthesis 2.4 minutes, floorplan to global
+placement 2.5, placement 7.8, clock tree with balance, scan reorder and hold repair 13.2 (8
+threads), clock figures 1.0, global route 4.3, detailed route 26.1 (14 threads, 25.6 GB), the
+ECO stage 38 (extraction and clock figures 2.5, repair 9.6 at 4 threads, detailed route of
+every net and extraction 26.0 at 14 threads), fill, final database and GDS 5.9, views 17,
+the full sign-off run 95 at 14 jobs, and the own checks 9 (the four-state simulation adds 17). Thread counts are pinned per stage in `flow/Makefile` (`NUM_THREADS`,
+`ROUTE_THREADS`, `ECO_THREADS`) and `Makefile` (`SIGNOFF_JOBS`), since a stage repeats exactly
+only at the same count.
 
 `flow/scripts/freeze_outline.tcl` gives the RTL freeze figures from a final database and the
 scan netlist's area (see its header).
 
 Single stages: `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`,
-`make gds`, `make views`, `make scan-sim`, `make coverage`, `make xcheck`, `make early`. Every
+`make gds`, `make views`, `make check-views`, `make check-abstract`, `make strap-share`, `make scan-sim`, `make coverage`, `make xcheck`, `make early`. Every
 stage reruns when the content of its inputs changes. Build output goes to `build/`, which may
 be a link to a cache folder.
 
