@@ -121,21 +121,19 @@ Open:
 ## Known weaknesses
 
 - Five mutants of the sign-off draw survive (27 of 30 and 18 of 20 are caught, above the
-  bars). For each, reasoning over the RTL and extra scratch stimulus found no port-visible
-  difference; none is proved by a tool:
-  - `enable_register` stuck at 1 in `sram_256x128` (bank A5): idle cycles become reads of the
-    last address, whose data nothing uses; writes and the array are unchanged.
-  - `row_issue` stuck at 1 in `dct_inverse`: differs only when the row side points at
-    transpose buffer 2 without issuing. Across the ten runs that happened only after the last
-    slot of a group, when the buffer is dead; reaching it earlier needs a bank queue full by
-    about the 37th estimate of a group, and the stage schedule gives at most about 6 cycles of
-    backlog there (measured, not proved, and only at LANES 8).
-  - `reset || start` stuck at 0 in `stack_threshold`: `running` is 0 in every start cycle, and
-    in reset the one stray shift is cleared by the next reset cycle and overwritten before use.
-  - The reset of `column_valid[1]` in `dct_inverse` stuck at 0: the stage follows a stage that
-    is still reset, so it is 0 from the second reset cycle on, within the 16-cycle minimum.
-  - The reset value of `inflight_eof` inverted in `band_output`: an entry is read only below
-    the in-flight count, and every such entry was written by a transfer since reset.
+  bars). `tests/mutants/prove_mutants.py` (21 minutes on 4 cores, 9 of 9 as expected) checks each
+  against the design from a start of zeros with the clock gates as enables:
+  - `enable_register` stuck at 1 in `sram_256x128` (bank A5): proved equivalent.
+  - The reset of `column_valid[1]` in `dct_inverse` stuck at 0: proved equivalent (with an
+    invariant over every register of the unit).
+  - The reset value of `inflight_eof` inverted in `band_output`: proved equivalent, assuming that
+    `group_done` comes only for a group that `band_output` admitted.
+  - `reset || start` stuck at 0 in `stack_threshold`: proved on every control register and
+    output except `write_data` and `survivors`; the data part is argued, not proved.
+  - `row_issue` stuck at 1 in `dct_inverse`: unproved and not killed. It shows only with a bank
+    queue full while the row side waits on transpose buffer 2; directed runs with `pix_ready`
+    stalls of up to 90% reached 5 of 6 queue entries at most (measured at LANES 8, one entry
+    from the condition).
 - The inverse Haar's saturation to 16 bits is implemented but no 10-bit input was found that
   reaches it, so no test covers it.
 - Streams outside the fetch block contract (a reference row that jumps by more than 3, or a
