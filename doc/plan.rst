@@ -512,7 +512,11 @@ Each clock gate is split into copies that drive at most 16 registers placed toge
 gate sits at the bottom of the tree as one of its sinks. The free registers' leaves are then
 delayed to the median leaf, the scan chains are reordered so that a shift step changes leaf
 only once a leaf, and each SRAM clock pin moves up the tree until the SRAM is clocked ahead of
-the registers that drive its inputs. ``flow/scripts/clock_targets.tcl`` reports the figures
+the registers that drive its inputs. Below each gate copy the tree builder builds levels of its
+root buffer, BUFx12, though a copy drives 16 registers at most: on run r17 these 5,082 buffers
+took 1,186 um2, 1.4% of the core, most of them driving two buffers or a few registers. Each is
+made a BUFx4 right after the tree is built, or a BUFx8 where it drives more than 8 pins, before
+the leaves are balanced. ``flow/scripts/clock_targets.tcl`` reports the figures
 below for each clock at SS, TT and FF, one corner a session, after the tree, after routing and
 after the ECO stage.
 

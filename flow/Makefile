@@ -46,16 +46,21 @@ TECH_LEF := $(BUILD)/tech.lef
 
 # Target density of global placement in the open core
 PLACE_DENSITY ?= 0.60
-# ECO: the bar of clock-pin slew at TT in ps (sign-off's 60 ps less 5 ps for the new routes), and the hold margin in ps
-# (the trial r13 repaired with a margin of 10 ps and missed by 4.1 ps at FF on the new routes)
+# ECO: the bar of clock-pin slew at TT in ps (sign-off's 60 ps less 5 ps for the new routes); the hold margin in ps
+# (the trial r13 repaired from estimates with 10 ps and missed by 4.1 ps at FF on the new routes; r17 repaired from
+# extraction with 15 ps and ended at +9.9 ps, with about 3,950 buffers); the setup margin in ps, which hold buffers
+# keep too (r17's new routes took 8.4 ps from paths that hold repair had left at 0); and the slew and capacitance
+# margin in percent (r17's 5% left 5 pins over)
 CLOCK_SLEW_TT ?= 55
-ECO_HOLD_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 12
+ECO_SETUP_MARGIN ?= 12
+ECO_ELECTRICAL_MARGIN ?= 20
 # The frozen outline (plan, section Outline)
 DIE_WIDTH ?= 237.654
 DIE_HEIGHT ?= 356.400
 
 export NUM_THREADS BUILD RTL_FILES GROWTH ABC_DELAY PLATFORM SDC_FUNC SDC_SHIFT PLACE_DENSITY DIE_WIDTH DIE_HEIGHT
-export CLOCK_SLEW_TT ECO_HOLD_MARGIN
+export CLOCK_SLEW_TT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN
 export SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS TECH_LEF SEQ_LIB
 export SYNTH_LIBS := $(ABC_LIBS)
 export CELL_LIBS := $(SS_LIBS)
@@ -143,7 +148,7 @@ $(BUILD)/5_place.odb: $(BUILD)/place.stamp
 	$(PYTHON_EXE) $(SCRIPTS)/save_image.py $(BUILD)/5_place.def $(BUILD)/5_place.png
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/clock_targets.tcl,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/clock_targets.tcl $(SCRIPTS)/sram_inputs.tcl,)
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
@@ -169,7 +174,7 @@ $(BUILD)/7_route.odb: $(BUILD)/detail_route.stamp
 # the touched nets (eco.tcl); then every wire routed again in detail from the guides, and the extracted timing after
 # it (eco_route.tcl)
 $(BUILD)/eco.stamp: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_targets.tcl,$(CLOCK_SLEW_TT) $(ECO_HOLD_MARGIN) $(TT_LIBS))
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_route.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_targets.tcl $(SCRIPTS)/sram_inputs.tcl,$(CLOCK_SLEW_TT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(TT_LIBS))
 
 $(BUILD)/7_eco_groute.odb: $(BUILD)/eco.stamp | $(TT_LIBS)
 	DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/extract.tcl 2>&1 | tee $(BUILD)/logs/7_extract.log
@@ -177,7 +182,7 @@ $(BUILD)/7_eco_groute.odb: $(BUILD)/eco.stamp | $(TT_LIBS)
 	CORNERS="ss tt ff" NUM_THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/logs/7_eco.log
 
 $(BUILD)/eco_route.stamp: $(BUILD)/7_eco_groute.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco_groute.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/clock_targets.tcl,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco_groute.odb $(SDC_FUNC) $(SCRIPTS)/rcx.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/clock_targets.tcl $(SCRIPTS)/sram_inputs.tcl,)
 
 $(BUILD)/7_eco.odb: $(BUILD)/eco_route.stamp | $(TT_LIBS)
 	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/7_eco_route.log

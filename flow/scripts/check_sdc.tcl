@@ -48,6 +48,22 @@ if {$failures > 0} {
 }
 puts "check_sdc: $mode: [llength [all_clocks]] clocks, read without errors or warnings"
 
+# CLOCK GATES IN SHIFT MODE
+# OpenSTA passes no clock edge through a clock gate whose test enable (SE) is held at 1, so with scan_en held at its
+# port every register behind a gate is untimed (39,929 endpoints in run r17's read-back); sign-off times them. Here the
+# hold moves from the port to the SE pins of the scan flops: the gates' SE pins are then free, so the gates pass the
+# clock, and every scan flop still selects its scan input. Logic that scan_en reaches besides them is timed at both
+# values, which can only add paths.
+if {$mode eq "shift"} {
+  set flop_enables {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+    lappend flop_enables [get_pins [get_full_name $cell]/SE]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $flop_enables
+  puts "check_sdc: shift: scan_en held at 1 on [llength $flop_enables] scan flop SE pins instead of its port"
+}
+
 # PARASITICS
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_DIR)/bm3d_ht_$corner.spef
@@ -71,10 +87,36 @@ foreach corner $corners {
     [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
 
-# In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the registers behind the
-# gates are untimed here and only the functional mode is held to check_setup. Sign-off times both modes.
-if {$mode eq "func" && [string trim $setup_log] ne ""} {
-  fail "check_setup reports $unconstrained unconstrained endpoints and [llength [split [string trim $setup_log] "\n"]] lines in all"
+# check_setup must report nothing, except in shift mode the two things that the move above frees: the clock gates' SE
+# pins, unconstrained, and scan_en, without an input delay. Every other line fails, and so does a heading this does not
+# know.
+set allowed 0
+set other 0
+set heading ""
+foreach line [split [string trim $setup_log] "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> item]} {
+    if {$mode eq "shift" && [string match "*unconstrained endpoint*" $heading] && [regexp {^(.*)/SE$} $item -> cell]
+        && [string match ICG* [get_property [get_cells $cell] ref_name]]} {
+      incr allowed
+    } elseif {$mode eq "shift" && [string match "*missing set_input_delay*" $heading] && $item eq "scan_en"} {
+      incr allowed
+    } else {
+      incr other
+      if {$other <= 10} {
+        puts "check_sdc: $mode: not allowed: $item ($heading)"
+      }
+    }
+  } else {
+    set heading $line
+    if {![regexp {unconstrained endpoint|missing set_input_delay} $line] || $mode ne "shift"} {
+      incr other
+      puts "check_sdc: $mode: not allowed: $line"
+    }
+  }
+}
+puts "check_sdc: $mode: check_setup lines: $allowed allowed (clock gate SE pins and scan_en in shift mode), $other others"
+if {$other > 0} {
+  fail "check_setup reports $other items that are not allowed ($unconstrained unconstrained endpoints in all)"
 }
 if {$failures > 0} {
   puts "check_sdc: $mode: $failures failures"

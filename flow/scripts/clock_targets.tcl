@@ -2,6 +2,7 @@
 # tree): insertion delay, skew, clock gates against their registers, SRAMs against their input registers, clock-pin
 # slew, and the count of hold buffers. Parasitics come from SPEF where it is given, else from placement.
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] sram_inputs.tcl]
 set corner [lindex $corners 0]
 read_db $::env(DATABASE)
 set_kit_rc
@@ -187,22 +188,10 @@ foreach iterm $sram_pins {
   set inst [$iterm getInst]
   set sram [arrival [pin_name $iterm]]
   set earliest ""
-  foreach input [$inst getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-    set net [$input getNet]
-    for {set step 0} {$step < 6} {incr step} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set cell [$driver getInst]
-      if {[[$cell getMaster] isSequential]} {
-        set time [arrival [pin_name [$cell findITerm CLK]]]
-        if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
-          set earliest $time
-        }
-        break
-      }
-      if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} break
-      set net [[$cell findITerm A] getNet]
+  foreach pin [sram_input_clock_pins $inst] {
+    set time [arrival [pin_name $pin]]
+    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+      set earliest $time
     }
   }
   if {$sram eq "" || $earliest eq ""} {

@@ -12,6 +12,39 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
 repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# GATED SUBTREES
+# Under each clock gate copy (16 registers at most) the tree builder builds its levels from the root buffer: on run
+# r17, 5,082 BUFx12 stood under the gates (1,186 um2, 1.4% of the core), most of them driving two buffers or a few
+# registers. Each becomes a BUFx4, or a BUFx8 where it drives more than 8 pins. The balance below then evens out the
+# delays that this moves, and the ECO stage upsizes any clock driver over the slew bar at TT.
+proc downsize_gated_subtrees {} {
+  set db [ord::get_db]
+  set small [$db findMaster BUFx4_ASAP7_75t_L]
+  set medium [$db findMaster BUFx8_ASAP7_75t_L]
+  set swapped 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+        set out [[$inst findITerm Y] getNet]
+        set fanout [expr {[llength [$out getITerms]] - 1}]
+        $inst swapMaster [expr {$fanout > 8 ? $medium : $small}]
+        incr swapped
+        lappend nets $out
+      }
+    }
+  }
+  puts "gated subtrees: $swapped BUFx12 downsized"
+}
+downsize_gated_subtrees
+estimate_parasitics -placement
+
 # BALANCE AND SCAN ORDER
 # Input port registers keep their early leaves: their hold counts from the mean arrival with the early derate, and
 # balanced late they missed it by 67 ps at FF (run r14).
@@ -32,25 +65,14 @@ scan_reorder::run 16
 # +12.2 ps at FF on run r14), while the SRAM inputs hold for 50 ps at every corner. Each SRAM clock pin moves up the
 # tree, one buffer at a time, until the SRAM leads its earliest input register by sram_lead at SS (about 25 ps at FF).
 set sram_lead 45.0
+source [file join [file dirname [info script]] sram_inputs.tcl]
 proc sram_lead {inst} {
   set sram [clock_balance::arrival [$inst findITerm clk]]
   set earliest ""
-  foreach input [$inst getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getMTerm] getName] eq "clk"} continue
-    set net [$input getNet]
-    for {set step 0} {$step < 6} {incr step} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set cell [$driver getInst]
-      if {[[$cell getMaster] isSequential]} {
-        set time [clock_balance::arrival [$cell findITerm CLK]]
-        if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
-          set earliest $time
-        }
-        break
-      }
-      if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} break
-      set net [[$cell findITerm A] getNet]
+  foreach pin [sram_input_clock_pins $inst] {
+    set time [clock_balance::arrival $pin]
+    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+      set earliest $time
     }
   }
   return [expr {$earliest - $sram}]

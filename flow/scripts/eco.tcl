@@ -66,16 +66,21 @@ read_extracted
 report_corners "clock buffers upsized"
 
 # SLEW AND CAPACITANCE
-repair_design -slew_margin 5 -cap_margin 5
+# eco_route.tcl routes every net again from its guides, which moved slews by up to 9% on run r17: its repair with a
+# 5% margin left 5 pins between 0.32 and 0.35 ns at SS. The margin is that of placement.
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 report_corners "electrical repair"
 
 # SETUP, THEN HOLD AT EVERY CORNER
-repair_timing -setup -repair_tns 100 -max_passes 5
+# The route after this stage moves slack too: on run r17, 52 patch input paths that this session saw met at SS
+# (+0.04 ps after hold repair) were at -8.4 ps on the final routes, in the flow's own SS session as in sign-off's. Setup
+# is repaired to ECO_SETUP_MARGIN, and hold repair inserts no buffer that takes a path's setup slack below it.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 5
 report_corners "setup repair"
 # Hold buffers are the flow's usual buffers. With the kit's hold cells (HB1xp67 to HB4xp67, on the platform's
 # don't-use list) freed, a trial on r11 left hold at -33.8 ps FF and -11.4 ps SS: their delay grows more from FF to SS,
 # so the port paths' setup stopped the repair. With BUFx2 it ended at 0 at both corners (10,463 buffers).
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 report_corners "hold repair"
 
 # LEGALIZATION
