@@ -3,7 +3,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 VIEW_SESSION = NUM_THREADS=$(ROUTE_THREADS) VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl
 SPEF_VIEWS := $(foreach corner,ss tt ff,$(VIEWS)/bm3d_ht_$(corner).spef)
 
-.PHONY: gds views check-gds check-views check-abstract strap-share
+.PHONY: gds views check-gds check-views check-abstract strap-share view-figures
 
 # GDS
 $(BUILD)/gds.stamp: $(BUILD)/7_final.odb FORCE
@@ -88,3 +88,7 @@ $(VIEWS)/bm3d_ht_strap_share.txt: $(BUILD)/views.stamp $(SCRIPTS)/strap_share.tc
 strap-share: $(VIEWS)/bm3d_ht_strap_share.txt
 
 views: $(addprefix $(VIEWS)/bm3d_ht,.gds .lef _ss.lib _tt.lib _ff.lib .v _func.sdc _shift.sdc _strap_share.txt) $(SPEF_VIEWS) check-views
+
+# The integration notes' tables of the views (clock insertion, port arcs, SDC read-back, strap share)
+view-figures: views
+	$(PYTHON_EXE) $(SCRIPTS)/view_figures.py $(BUILD)

@@ -84,6 +84,24 @@ On r11's unchanged netlist: ``SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknow
 one core).
 
 The LEF check (``check_lef.py``) and the SDC read-back (``check_sdc.tcl``) were seen to fail on
-bad inputs in run r16 (``runs/r16_views_handoff.rst``). Each mutant proof harness of
+bad inputs in run r16 (``runs/r16_views_handoff.rst``).
+
+The SDC read-back in ``shift`` mode (``check_sdc.tcl`` from commit d3cca7b) now moves
+``scan_en``'s case analysis from its port to the SE pins of the 32,213 scan flops, so that
+OpenSTA passes the clock through the clock gates and times the registers behind them, and it
+allows only the gates' SE pins (unconstrained) and ``scan_en`` (no input delay) in
+``check_setup``'s report. On run r17's hand-off views it passes (1,828 allowed lines, 0 others;
+the 39,929 untimed endpoints of the old read-back are timed). On a copy of r17's ``shift`` SDC
+without the two output delays of ``scan_out[3]``:
+
+.. code-block:: text
+
+   check_sdc: shift: not allowed: Warning: There is 1 output port missing set_output_delay.
+   check_sdc: shift: not allowed: scan_out[3] (Warning: There is 1 output port missing set_output_delay.)
+   check_sdc: shift: not allowed: scan_out[3] (Warning: There are 1828 unconstrained endpoints.)
+   check_sdc: shift: check_setup lines: 1828 allowed (clock gate SE pins and scan_en in shift mode), 3 others
+   FAIL: check_setup reports 3 items that are not allowed (1828 unconstrained endpoints in all)
+   check_sdc: shift: 1 failures
+   exit 1 Each mutant proof harness of
 ``tests/mutants/prove_mutants.py`` rejects a mutant that differs at the ports (``--list`` names
 them); the proofs are listed in the README.

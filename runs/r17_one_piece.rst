@@ -145,9 +145,12 @@ Hand-off views
 
 ``check_lef.py`` passes on the new abstract (237.654 x 356.400 um, every VDD feed point at its
 strap's centre and every VSS point 0.032 um from it). The functional SDC of the views reads back
-with 0 unconstrained endpoints, but it gives -9.6 ps of setup at SS where the project's SDC in a
-one-corner session gives +0.04 ps: the hand-off SDC keeps the reference register that
-``at_mean_arrival`` chose with three corners loaded, and the port budgets count from it.
+with 0 unconstrained endpoints, and it gives -9.6 ps of setup at SS. (This record first compared
+that with +0.04 ps from a one-corner session and blamed the reference register; run r18's probes
+show that the +0.04 ps came from the ECO session before its route, that the project's SDC reads
+-8.38 ps on the final routes in a one-corner session, as sign-off does, and that the register
+picked with three corners loaded is within 0.2 ps of each corner's mean:
+``runs/r18_one_piece.rst``.)
 
 Own checks
 ----------
@@ -210,6 +213,8 @@ Slack failed, not open, because its pending row had been taken out before the ru
 flow's figures. Hold passes at SS, TT and FF in both modes. The 52 setup misses are all patch
 inputs: the path from the pin to its register at SS carries the port buffer and six hold
 buffers (about 170 ps), while the register's clock, kept on an early leaf for input hold, comes
-45 ps before the mean. Sign-off's reference register for the port budgets is
-``forward_write_data[117]``, which the flow's sessions did not choose, so the flow saw these
-paths met. The row is back in ``signoff/pending`` after the run.
+45 ps before the mean. This record first said that the flow saw these paths met because its
+sessions chose another reference register than sign-off's ``forward_write_data[117]``. Run
+r18's probes showed that wrong: the flow's own extraction of the final routes reads the same
+-8.38 ps in a one-corner session, and the ECO session saw +0.04 ps only before the route that
+followed it (``runs/r18_one_piece.rst``). The row is back in ``signoff/pending`` after the run.

@@ -1,0 +1,171 @@
+Run r18: causes of r17's misses, two trials, and make signoff in one piece
+=========================================================================
+
+Run r17 (``runs/r17_one_piece.rst``) ended SIGNOFF FAIL with setup at SS 8.4 ps short on 52
+patch input registers, 5 pins over the slew limit at SS, and the own check of utilization at
+50.52% against 50%. This record holds the probes that found the causes, the two trials that
+judged the fixes, and the one-piece run of the fixed flow.
+
+Probes on r17's final database
+------------------------------
+
+**Reference registers.** The SDC counts port budgets from the register that
+``at_mean_arrival`` picks. In a session with SS, TT and FF loaded (as the ECO stage runs), it
+picks ``gen_bank[3].u_bank_controller.gen_entry[2].stored[7]``, whose arrival is 0.19 ps from
+the mean at SS, 0.03 ps at TT and -0.17 ps at FF. One corner a session, as sign-off runs, it
+picks ``u_pipeline.forward_write_data[117]`` at SS, ``u_band_output.gen_step[1].remainder[57]``
+at TT and ``u_band_output.gen_step[2].remainder[56]`` at FF, each 0.00 ps from its corner's
+mean. The choice therefore moves the port budgets by less than 0.2 ps. r17's record gave the
+reference register as the reason that the flow saw these paths met; that was wrong, and its
+text now says so.
+
+**Same routes, same slack.** The path ``patch_data[120]`` to
+``u_pipeline.u_patch_input.pin_data[120]`` in a one-corner SS session with the flow's own
+final SPEF (``7_eco.spef``) reads -8.38 ps, the figure that sign-off reads from its own
+extraction. The flow's +0.04 ps came from the ECO session, before its detailed route: the
+route after the ECO moved these paths by 8.4 ps.
+
+**The path.** The port, three hold buffers, the port buffer and three more hold buffers: two
+from the tree stage (``hold4983``, ``hold4984``) and four from the ECO (``hold8914`` to
+``hold8917``), 28 ps each at SS and 11.3 ps each at FF. The register's clock comes at 436.5 ps
+(SS, early), the reference register's at 518.7 ps (SS, late). At FF the same path holds by
++38.1 ps with sign-off's SPEF, so about three of the six buffers were more than hold needed.
+The ECO's hold repair runs to a 15 ps margin and then left the path at +0.04 ps of setup.
+
+**Area.** The standard cells of r17's final database by kind (``runs`` probe, odb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - synthesized logic
+     - 116,718
+     - 12,264.8
+   * - registers, taps and other named cells
+     - 44,763
+     - 12,422.3
+   * - clock tree buffers (``clkbuf_*``)
+     - 6,282
+     - 1,426.7
+   * - hold buffers
+     - 9,009
+     - 656.8
+   * - clock gate copies
+     - 1,694
+     - 469.3
+   * - long-wire buffers (``wire*``)
+     - 2,215
+     - 396.8
+   * - slew buffers (``load_slew*``)
+     - 856
+     - 227.2
+   * - balance buffers
+     - 741
+     - 75.6
+
+Of the clock tree buffers, 5,082 stand below the clock gate copies, all BUFx12 (0.233 um2
+each, 1,186 um2): 2,195 drive two pins or fewer, 1,994 three to eight, 893 more than eight. A
+gate copy drives 16 registers at most. Utilization at 50.00% needs 439 um2 less than r17's
+42,648 um2 over the 84,418 um2 core.
+
+Trial A: gated subtrees downsized (tree stage)
+----------------------------------------------
+
+``cts.tcl`` of commit d3cca7b on r17's placed database (``5_place.odb``), 8 threads. Each
+BUFx12 below a clock gate becomes a BUFx4, or a BUFx8 where it drives more than 8 pins, right
+after the tree is built and before the balance:
+
+.. code-block:: text
+
+   gated subtrees: 5481 BUFx12 downsized
+   clock balance: 725 buffers on clk
+   after tree ss: setup WNS -161.9 ps TNS -36921.8 ps, hold WNS -94.2 ps TNS -11815.2 ps
+   after tree ff: setup WNS 0.0 ps TNS 0.0 ps, hold WNS -86.2 ps TNS -17954.4 ps
+   [INFO RSZ-0032] Inserted 5464 hold buffers.
+   repaired ss: setup WNS 0.0 ps TNS 0.0 ps, hold WNS 0.0 ps TNS 0.0 ps
+   repaired ff: setup WNS 0.0 ps TNS 0.0 ps, hold WNS -6.4 ps TNS -140.8 ps
+
+``clock_targets.tcl`` after the tree, r17 against the trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r17
+     - Trial A
+   * - Insertion, mean, SS / FF (ps)
+     - 548.6 / 339.2
+     - 553.5 / 341.2
+   * - Spread p1-p99, SS / FF (ps)
+     - 45.8 / 30.0
+     - 47.9 / 32.0
+   * - Clock gate lead, SS (ps)
+     - 76.7 to 141.1
+     - 81.4 to 143.2
+   * - SRAM lead, FF (ps)
+     - 16.9 to 33.6
+     - 16.0 to 34.6
+   * - Clock-pin slew at FF (ps)
+     - 38.4
+     - 39.0
+   * - Hold buffers after the tree
+     - 5,061
+     - 5,464
+   * - Balance buffers
+     - 741
+     - 725
+
+The tree is about 5 ps later below the gates and needs 403 more hold buffers (29 um2), for
+about 650 um2 less clock buffer area. Kept.
+
+Trial B: ECO margins (routed database)
+--------------------------------------
+
+``eco.tcl`` of commit d3cca7b on r17's routed database and extraction (``7_route.odb``,
+``7_route.spef``), SS, TT and FF, 4 threads: slew and capacitance repaired with a 20% margin
+(was 5%), setup to a 12 ps margin (was 0), hold to a 12 ps margin (was 15) with
+``-setup_margin 12``, so that hold repair inserts no buffer that takes a path's setup slack
+below 12 ps (OpenROAD's hold repair checks setup slack less the setup margin before each
+buffer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - r17
+     - Trial B
+   * - Slew violations found, buffers inserted
+     - 36, 38
+     - 261, 384
+   * - Setup endpoints repaired
+     - 14
+     - 106
+   * - Hold endpoints within the margin
+     - 4,039
+     - 1,827
+   * - Hold buffers added (count of ``hold*`` cells)
+     - 3,948
+     - 1,808
+   * - New or changed cells legalized
+     - 4,008
+     - 2,317
+   * - Cell area after the stage (um2, with macros)
+     - 42,651.9
+     - 42,562.1
+   * - Time, peak memory
+     - 9.6 min
+     - 8 min 42 s, 7.95 GB
+
+After the trial's repairs the session reads setup and hold met at SS, TT and FF. The trial was
+not routed in detail; the one-piece run below routes the same stage.
+
+Run r18: make signoff in one piece
+----------------------------------
+
+A clean clone of commit d3cca7b at ``/var/cache/bm3d_ht/onepiece3/src`` with ``build/`` linked
+to an empty folder, ``/usr/bin/time -v make signoff``, started 23:04 UTC. The pending rows of
+``slack`` and ``electrical`` were taken out before the run.
+
+(Results follow when the run ends.)
