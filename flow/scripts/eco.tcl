@@ -75,7 +75,9 @@ report_corners "electrical repair"
 # The route after this stage moves slack too: on run r17, 52 patch input paths that this session saw met at SS
 # (+0.04 ps after hold repair) were at -8.4 ps on the final routes, in the flow's own SS session as in sign-off's. Setup
 # is repaired to ECO_SETUP_MARGIN, and hold repair inserts no buffer that takes a path's setup slack below it.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 5
+# Buffer removal is left out: on run r18 it stopped the session in incremental global routing (GRT-0703, no segment
+# that connects to the pin position) at the first setup move.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 5 -skip_buffer_removal
 report_corners "setup repair"
 # Hold buffers are the flow's usual buffers. With the kit's hold cells (HB1xp67 to HB4xp67, on the platform's
 # don't-use list) freed, a trial on r11 left hold at -33.8 ps FF and -11.4 ps SS: their delay grows more from FF to SS,

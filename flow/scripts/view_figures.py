@@ -1,17 +1,10 @@
 #!/usr/bin/env python3
-"""Figures of the hand-off views for the integration notes (doc/integration.rst), printed as
-reStructuredText tables: the clock insertion delay per corner from the functional SDC session's
-log and the SDC's own comments, the port arcs of the Liberty views, the read-back of each SDC and
-the strap share. Every figure is read from the build folder of one run; a missing file, section
-or value stops the script with an error, so no table is printed from partial input.
-
-Usage: view_figures.py BUILD_FLOW_DIR   (for example build/flow)
-"""
 import re
 import sys
 from pathlib import Path
 
 CORNERS = ("ss", "tt", "ff")
+USAGE = "usage: view_figures.py BUILD_FLOW_DIR (for example build/flow)"
 
 
 def fail(message):
@@ -141,7 +134,7 @@ def readback(build):
 
 def main():
     if len(sys.argv) != 2:
-        fail(__doc__.strip().splitlines()[-1])
+        fail(USAGE)
     build = Path(sys.argv[1])
     print("Clock insertion delay (rising edge, no derates)\n")
     print(clock_latency(build))
