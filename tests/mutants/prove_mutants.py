@@ -135,6 +135,60 @@ PROOFS = [
         ],
         "expect": "fail",
     },
+    {
+        "name": "row_issue_row_side",
+        "survivor": "row_issue stuck at 1 for row_shift[2] in dct_inverse, the facts of the original that its proof assumes",
+        "miter": "row_miter.sv",
+        "define": "ROW_SIDE_ONLY",
+        "files": ["dct_inverse.sv"],
+        "file": "dct_inverse.sv",
+        "edits": [
+            ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
+             "    assign row_shift[x] = ((x == 2) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
+        ],
+        "expect": "pass",
+    },
+    {
+        "name": "row_side_early_back_pressure",
+        "survivor": None,
+        "miter": "row_miter.sv",
+        "define": "ROW_SIDE_ONLY EARLY_BACK_PRESSURE",
+        "files": ["dct_inverse.sv"],
+        "file": "dct_inverse.sv",
+        "edits": [
+            ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
+             "    assign row_shift[x] = ((x == 2) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
+        ],
+        "expect": "fail",
+    },
+    {
+        "name": "row_issue_stuck_high",
+        "survivor": "row_issue stuck at 1 for row_shift[2] in dct_inverse",
+        "miter": "row_miter.sv",
+        "engine": "induction",
+        "define": "INVARIANTS",
+        "files": ["dct_inverse.sv"],
+        "file": "dct_inverse.sv",
+        "edits": [
+            ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
+             "    assign row_shift[x] = ((x == 2) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
+        ],
+        "expect": "pass",
+    },
+    {
+        "name": "row_shift_buffer0_stuck_high",
+        "survivor": None,
+        "miter": "row_miter.sv",
+        "engine": "induction",
+        "frames": 40,
+        "files": ["dct_inverse.sv"],
+        "file": "dct_inverse.sv",
+        "edits": [
+            ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
+             "    assign row_shift[x] = ((x == 0) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
+        ],
+        "expect": "fail",
+    },
 ]
 
 
@@ -226,7 +280,7 @@ def prepare_copy(source, target, files, suffix):
 # The harness is flattened to one AIG, prepared for model checking the way sby prepares it.
 # ABC then decides whether any assertion can fail: dprove (register correspondence, induction,
 # then PDR) by default, or a short BMC and one step of induction where the harness asserts an
-# inductive invariant of its own.
+# inductive invariant of its own. A proof may ask for a deeper BMC.
 BASE_FRAMES = 4
 
 
@@ -235,8 +289,9 @@ def write_script(proof, work):
     files += [os.path.join("mutant", name) for name in proof["files"]]
     files.append(os.path.join(HERE, proof["miter"]))
     top = proof["miter"][:-3]
+    defines = "".join(" -D " + name for name in proof.get("define", "").split())
     steps = [
-        "read_slang -Ioriginal %s%s --top %s" % (" ".join(files), " -D " + proof["define"] if "define" in proof else "", top),
+        "read_slang -Ioriginal %s%s --top %s" % (" ".join(files), defines, top),
         "prep -top %s" % top,
         "flatten",
         "memory_map",
@@ -301,8 +356,9 @@ def run_proof(proof, args):
     if run(["yosys", "-q", "-l", "yosys.log", "-s", script], work, "yosys.out", args.timeout) != 0:
         return "error", time.time() - start, os.path.join(work, "yosys.log")
     prepare = "read_aiger proof.aig; fold; strash; orpos; "
+    frames = proof.get("frames", BASE_FRAMES)
     if proof.get("engine") == "induction":
-        steps = [prepare + "bmc3 -F %d -v" % BASE_FRAMES, prepare + "ind -F 2 -v"]
+        steps = [prepare + "bmc3 -F %d -v" % frames, prepare + "ind -F 2 -v"]
     else:
         steps = [prepare + "dprove -v"]
     log = os.path.join(work, "abc.log")
@@ -314,7 +370,7 @@ def run_proof(proof, args):
             handle.write(text)
         if re.search(r"Networks are not equivalent|was asserted in frame", text):
             return "fail", time.time() - start, log
-        if "bmc3" in commands and "No output asserted in %d frames" % BASE_FRAMES not in text:
+        if "bmc3" in commands and "No output asserted in %d frames" % frames not in text:
             return "error", time.time() - start, log
     result = "pass" if "Networks are equivalent" in text else "error"
     return result, time.time() - start, log
