@@ -5,12 +5,11 @@ These notes are for the chip team that places ``bm3d_ht`` in the processor. The 
 and resets are specified in the interface document. Here we give what the hand-off views carry,
 and what an integrator needs but cannot read from them.
 
-The block is not signed off yet (see the README). The figures below come from the final database
-of run r11 (RTL of commit be67180) and its full sign-off run, and from run r16, in which we wrote
-the views from that database with ``make views`` and read them back
-(``runs/r16_views_handoff.rst``). The closure run will change the die outline to
-237.654 x 356.400 um, so every figure that depends on the layout is to be measured again on the
-closure run.
+The figures below come from run r18 (``runs/r18_one_piece.rst``): ``make signoff`` on a clean
+checkout, which builds the final database, writes and checks the views, and runs the full
+sign-off and the project's own checks. The tables of the views are printed by
+``flow/scripts/view_figures.py build/flow`` (``make view-figures``) from that run's build. The
+README says whether the block is signed off.
 
 Hand-off views
 --------------
@@ -47,9 +46,8 @@ floorplan with the kit's cells and routes a net to every pin.
 Outline and pins
 ----------------
 
-The outline is 1.5:1 with the long side north to south. On r11 the die is 241.056 x 362.880 um
-(the abstract's size). Every pin is a shape on the die edge, at the position that the abstract
-gives.
+The die is 237.654 x 356.400 um, 1.5:1 with the long side north to south, fixed at RTL freeze.
+Every pin is a shape on the die edge, at the position that the abstract gives.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +75,7 @@ gives.
 
 The block uses M1 to M7 only. The abstract obstructs M1 to M7 over the whole die, so the chip
 routes nothing across the block. The top-level nets reach the pins from outside the outline, as
-the placement test of r16 did on all 351 signal pins with no router marker.
+the placement test of r16 did on all 351 signal pins of r11's abstract with no router marker.
 
 Power grid and feed points
 --------------------------
@@ -88,11 +86,9 @@ the die's lower-left corner:
 - VDD at ``(10 + 40i, 20 + 40j)`` um and VSS at ``(30 + 40i, 20 + 40j)`` um, for ``i`` from 0 to 5
   and ``j`` from 0 to 8, 54 points of each net.
 
-The same 108 points lie inside the closure outline. Each lies on an M7 strap of its net, which
-is a ``VDD`` or ``VSS`` pin shape in the abstract. On r11 the straps are centred 0.272 um (VDD)
-and 0.240 um (VSS) west of their points, so a VDD point lies on the east edge of its strap
-(``check_lef.py``, r16). The grid script now puts each strap's centre on its point
-(VDD) or 0.032 um from it (VSS), from the closure run on.
+Each point lies on an M7 strap of its net, which is a ``VDD`` or ``VSS`` pin shape in the
+abstract. Each VDD strap is centred on its points and each VSS strap 0.032 um from them, on the
+M7 track grid (``check_lef.py``, r18).
 
 .. list-table::
    :header-rows: 1

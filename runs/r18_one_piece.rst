@@ -168,4 +168,49 @@ A clean clone of commit d3cca7b at ``/var/cache/bm3d_ht/onepiece3/src`` with ``b
 to an empty folder, ``/usr/bin/time -v make signoff``, started 23:04 UTC. The pending rows of
 ``slack`` and ``electrical`` were taken out before the run.
 
-(Results follow when the run ends.)
+The flow up to the detailed route gave the same figures as trial A at the tree stage. Global
+route: setup -74.5 ps at SS before repair and -4.3 ps after it (r17: -70.1 and -10.4), hold
+-10.5 ps at FF.
+
+**The ECO stage stopped.** Setup repair to the 12 ps margin found 145 endpoints and stopped at
+its first move:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+   [INFO RSZ-0094] Found 145 endpoints with setup violations.
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 78 GRT-0703
+
+Buffer removal is the first move, and removing a buffer while global routing is incremental
+is where this router has failed before. Commit dc8c5b6 gives the ECO's setup repair
+``-skip_buffer_removal``. The clone was moved to that commit and ``make signoff`` was started
+again in it at 00:20: the content stamps of every stage before the ECO were unchanged, so make
+resumed at the ECO stage, and the stages before it are those of the first invocation. r18 is
+therefore two invocations of make on one build, not one piece.
+
+**ECO and its route.**
+
+.. code-block:: text
+
+   routed, extracted ss: setup WNS -27.0 ps TNS -676.2 ps, hold WNS -16.7 ps TNS -16.7 ps
+   routed, extracted ff: setup WNS 0.0 ps TNS 0.0 ps, hold WNS -9.2 ps TNS -32.0 ps
+   [INFO RSZ-0034] Found 270 slew violations.
+   [INFO RSZ-0038] Inserted 388 buffers in 248 nets.
+   [INFO RSZ-0094] Found 145 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 10 buffers.
+   [INFO RSZ-0051] Resized 195 instances: 14 up, 0 up match, 0 down, 181 VT
+   [INFO RSZ-0046] Found 1774 endpoints with hold violations.
+   legalizing 2371 new or changed cells, 168719 locked
+   [INFO DRT-0199]   Number of violations = 0.
+   after ECO, extracted ss: setup WNS -7.1 ps TNS -12.6 ps, hold WNS 0.0 ps TNS 0.0 ps
+   after ECO, extracted ff: setup WNS 0.0 ps TNS 0.0 ps, hold WNS 0.0 ps TNS 0.0 ps
+
+The patch inputs now hold and meet setup. The route after the ECO took about 19 ps from two
+paths that the ECO had repaired to +12 ps: ``stack_threshold.pick[15]`` to
+``stack_write_data[173]`` (-7.1 ps) and ``pick[8]`` to ``stack_write_data[199]`` (-5.5 ps), the
+paths of finding 4 of the closure issue. The worst hold after the route is +4.3 ps at FF, and
+no pin is over a slew, capacitance or fanout limit in the flow's report. Hold buffers: 5,464
+after the tree and 7,200 in all (r17: 5,061 and 9,009).
+
+(Sign-off and own checks follow when the run ends.)

@@ -1,0 +1,119 @@
+# SETUP BY THRESHOLD VOLTAGE ON THE ROUTED DATABASE
+# A cell swapped for its SLVT twin keeps its footprint and pins, so no wire changes. On each endpoint under the margin
+# at the slow corner, the slowest LVT or RVT stage of its worst path is swapped, one stage a step. A swap is undone
+# when the endpoint gains nothing, when the worst setup slack falls, or when the worst hold slack at any corner falls
+# below the lower of its value before and the hold margin.
+proc vt_swap_faster {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$faster eq "NULL"} {
+    return ""
+  }
+  return $faster
+}
+
+proc vt_swap_worst_hold {} {
+  set worst ""
+  foreach corner $::corners {
+    set slack [sta::worst_slack -corner $corner -min]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Text of a report_checks command; OpenSTA's path objects crash this build when their properties are read.
+proc vt_swap_report {args} {
+  tee -variable text -quiet [list report_checks {*}$args -digits 3]
+  return $text
+}
+
+# {endpoint slack} of every endpoint under the margin
+proc vt_swap_endpoints {corner margin} {
+  set ends {}
+  set text [vt_swap_report -path_delay max -corner $corner -slack_max $margin -group_path_count 1000 \
+    -endpoint_path_count 1 -format end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> endpoint slack]} {
+      lappend ends [list $endpoint $slack]
+    }
+  }
+  return $ends
+}
+
+# {slack {{instance delay} ...}} of the worst path to an endpoint
+proc vt_swap_path {corner endpoint} {
+  set text [vt_swap_report -path_delay max -corner $corner -to [sta::find_pin $endpoint] -format full]
+  set stages {}
+  set slack ""
+  set started 0
+  foreach line [split $text "\n"] {
+    if {[regexp {data arrival time} $line]} {
+      set started -1
+    } elseif {$started >= 0 && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> delay time pin cell]} {
+      set started 1
+      if {$cell ni {in out} && [sta::pin_direction [sta::find_pin $pin]] eq "output"} {
+        lappend stages [list [file dirname $pin] $delay]
+      }
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} {
+      set slack $value
+    }
+  }
+  if {$slack eq ""} {
+    error "vt swap: no slack in the report of $endpoint"
+  }
+  return [list $slack $stages]
+}
+
+proc vt_swap_setup {corner margin hold_margin} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set tried {}
+  for {set step 0} {$step < 200} {incr step} {
+    set done 1
+    foreach pair [vt_swap_endpoints $corner $margin] {
+      set endpoint [lindex $pair 0]
+      lassign [vt_swap_path $corner $endpoint] before stages
+
+      # Slowest stage with an SLVT twin that was not tried on this endpoint
+      set best ""
+      set best_delay 0
+      foreach stage $stages {
+        lassign $stage name delay
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $tried "$endpoint $name"] || [vt_swap_faster [$inst getMaster]] eq ""} continue
+        if {$delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      if {$best eq ""} continue
+      set done 0
+      dict set tried "$endpoint [$best getName]" 1
+
+      set setup_before [sta::worst_slack -corner $corner -max]
+      set hold_before [vt_swap_worst_hold]
+      set master [$best getMaster]
+      $best swapMaster [vt_swap_faster $master]
+      set after [lindex [vt_swap_path $corner $endpoint] 0]
+      set setup_after [sta::worst_slack -corner $corner -max]
+      set hold_after [vt_swap_worst_hold]
+      if {$after <= $before || $setup_after < min($setup_before, $margin) || $hold_after < min($hold_before, $hold_margin)} {
+        $best swapMaster $master
+        puts [format "vt swap: %s undone (%s: %.1f -> %.1f ps, hold %.1f -> %.1f ps)" [$best getName] $endpoint $before $after \
+          $hold_before $hold_after]
+      } else {
+        incr swapped
+        puts [format "vt swap: %s %s -> %s (%s: %.1f -> %.1f ps)" [$best getName] [$master getName] \
+          [[$best getMaster] getName] $endpoint $before $after]
+      }
+      break
+    }
+    if {$done} break
+  }
+  puts "vt swap: $swapped cells swapped"
+  return $swapped
+}
