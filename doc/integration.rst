@@ -75,7 +75,8 @@ Every pin is a shape on the die edge, at the position that the abstract gives.
 
 The block uses M1 to M7 only. The abstract obstructs M1 to M7 over the whole die, so the chip
 routes nothing across the block. The top-level nets reach the pins from outside the outline, as
-the placement test of r16 did on all 351 signal pins of r11's abstract with no router marker.
+the placement test (``make check-abstract``) did on r18's abstract: 353 pins, 354 nets routed, no
+router marker.
 
 Power grid and feed points
 --------------------------
@@ -128,9 +129,8 @@ Clocks and port budgets
 
 ``clk`` and ``pclk`` are asynchronous. No path between them needs timing at the top level beyond
 the bounds in the block's SDC. The insertion delay below is measured from the clock port to the
-clock pins of the block's registers, clock gates and SRAMs, without derates (r16, rising edge).
-The mean is the mean over the registers, which the SDC uses. It equals sign-off's figure on r11
-at every corner.
+clock pins of the block's registers, clock gates and SRAMs, without derates (r18, rising edge).
+The mean is the mean over the registers, which the SDC uses.
 
 .. list-table::
    :header-rows: 1
@@ -141,68 +141,76 @@ at every corner.
      - Earliest (ps)
      - Latest (ps)
      - Spread (ps)
+     - Earliest pin
    * - ``clk``
      - SS
-     - 578.1
-     - 524.5
-     - 630.0
-     - 105.5
+     - 482.6
+     - 388.6
+     - 528.7
+     - 140.1
+     - ``u_pipeline.u_buffer_b1.u_macro/clk``
    * - ``clk``
      - TT
-     - 437.7
-     - 397.7
-     - 481.1
-     - 83.5
+     - 365.3
+     - 299.7
+     - 407.4
+     - 107.7
+     - ``u_bank_a5.u_macro/clk``
    * - ``clk``
      - FF
-     - 357.8
-     - 322.6
-     - 395.1
-     - 72.6
+     - 298.3
+     - 247.2
+     - 339.9
+     - 92.6
+     - ``u_bank_a5.u_macro/clk``
    * - ``pclk``
      - SS
-     - 110.0
-     - 105.6
-     - 117.5
-     - 11.9
+     - 107.7
+     - 102.8
+     - 114.5
+     - 11.7
+     - ``config_values[3]$_SDFFE_PN0P_/CLK``
    * - ``pclk``
      - TT
-     - 80.0
-     - 76.7
-     - 85.8
-     - 9.1
+     - 78.5
+     - 74.7
+     - 83.7
+     - 9.0
+     - ``config_values[3]$_SDFFE_PN0P_/CLK``
    * - ``pclk``
      - FF
-     - 63.9
-     - 61.0
-     - 68.7
-     - 7.7
+     - 62.7
+     - 59.5
+     - 67.0
+     - 7.5
+     - ``config_values[3]$_SDFFE_PN0P_/CLK``
 
-At TT and FF the earliest ``clk`` pin is an SRAM's (bank A3), which is clocked early on purpose.
-The latest are the ``stack_threshold`` register blocks behind four balance buffers. Sign-off
-found the registers on port paths within its bar of the mean at every corner on r11.
+The earliest ``clk`` pin at every corner is an SRAM's, since the SRAM clock pins are moved up
+the tree until each SRAM is clocked ahead of the registers that drive its inputs.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the
 clock pin:
 
 - patch bus: 613 ps outside the block each way, so the fetch block's registers must be clocked
-  with the block's mean arrival (578.1 ps after the block's ``clk`` pin at SS)
+  with the block's mean arrival (482.6 ps after the block's ``clk`` pin at SS)
 - pixel bus: 424 ps outside each way, APB 4.5 ns each way on ``pclk``
 - scan ports: 471 ps (``scan_in[15]`` and ``scan_out[15]`` 4.5 ns on ``pclk``) in ``func``,
   4 ns in ``shift``
 - the lower bound of every input and output delay is 0 from the same mean
 
 In the hand-off SDC each port delay names a ``-reference_pin``, the clock pin of the register
-nearest the mean at every corner, and a comment gives the mean per corner. The SDC reads into
-a session without ``/opt/signoff``, and with the hand-off netlist and SPEF it gives sign-off's
-slack in ``func`` (r16: setup -75.6 ps at SS, hold -59.6, -57.7 and -54.2 ps at SS, TT and FF).
+that ``at_mean_arrival`` chose with SS, TT and FF loaded, and a comment gives the mean per
+corner. The SDC reads into a session without ``/opt/signoff``. With the hand-off netlist and
+SPEF it gives, in ``func``, setup -7.1 ps at SS (two ``stack_write_data`` endpoints) and hold
++20.6, +12.7 and +1.9 ps at SS, TT and FF (r18). Sign-off takes the register nearest the mean
+one corner at a time, which moved r17's port figures by up to 1.2 ps.
 
 The Liberty views time the ports from the ``clk`` and ``pclk`` pins, with the insertion delay
 inside every arc. They are written without the SDC's port drivers, because the model writer
 counts the clock port's driver into every arc: with the drivers, every clock-to-output arc at SS
 grew by 21 ps on ``clk`` and 10 ps on ``pclk`` (r16). The writer also sets the SDC's derates
-aside, so the views carry none. The chip applies its own drivers and derates. Port figures of the views (r16; outputs at
-2.88 fF, the least load of their tables):
+aside, so the views carry none. The chip applies its own drivers and derates. Port figures of
+the views (r18; outputs at 2.88 fF, the least load of their tables):
 
 .. list-table::
    :header-rows: 1
@@ -212,33 +220,57 @@ aside, so the views carry none. The chip applies its own drivers and derates. Po
      - TT (ps)
      - FF (ps)
    * - patch inputs, setup to ``clk`` (largest)
-     - -360.8
-     - -248.3
-     - -179.2
+     - -267.0
+     - -227.3
+     - -199.3
    * - patch inputs, hold from ``clk`` (largest)
-     - 502.2
-     - 393.6
-     - 332.5
+     - 356.5
+     - 284.4
+     - 243.3
    * - ``patch_ready``, ``clk`` to output
-     - 792.4
-     - 590.6
-     - 474.9
+     - 676.0
+     - 507.9
+     - 413.7
    * - pixel outputs, ``clk`` to output (largest)
-     - 816.0
-     - 594.6
-     - 466.6
-   * - ``pix_ready``, setup to ``clk`` / hold from ``clk``
-     - -186.1 / 473.4
-     - -154.7 / 357.7
-     - -133.8 / 291.8
-   * - APB inputs, setup to ``pclk`` / hold from ``pclk``
-     - 544.4 / 26.3
-     - 375.3 / 27.7
-     - 279.4 / 26.6
+     - 616.7
+     - 454.7
+     - 363.1
+   * - ``pix_ready``, setup to ``clk``
+     - -92.6
+     - -92.1
+     - -87.2
+   * - ``pix_ready``, hold from ``clk``
+     - 343.9
+     - 272.4
+     - 230.2
+   * - APB inputs, setup to ``pclk`` (largest)
+     - 541.7
+     - 373.4
+     - 278.5
+   * - APB inputs, hold from ``pclk`` (largest)
+     - 17.2
+     - 20.1
+     - 20.1
    * - APB outputs, ``pclk`` to output (largest)
-     - 464.1
-     - 329.1
-     - 251.5
+     - 443.2
+     - 313.0
+     - 237.2
+   * - ``clk`` min clock tree path
+     - 407.7
+     - 308.0
+     - 251.3
+   * - ``clk`` max clock tree path
+     - 563.5
+     - 424.3
+     - 350.7
+   * - ``pclk`` min clock tree path
+     - 94.8
+     - 68.0
+     - 53.6
+   * - ``pclk`` max clock tree path
+     - 105.1
+     - 76.4
+     - 60.9
 
 The hold figures are large because the inputs reach their first flops within a short distance
 while the clock takes its full insertion delay. An input must therefore hold its value until
@@ -353,8 +385,10 @@ What was not checked
 
 - The Liberty views were not compared with flat timing of the block inside a chip.
 - The abstract was placed and routed to in a test floorplan at TT only, with the block's supply
-  pins joined by name and no chip grid.
-- In ``shift``, the readback leaves the registers behind clock gates untimed, because OpenSTA
-  passes no edge through a gate whose test enable is held at 1 (39,929 endpoints on r16).
-  Sign-off times them. The ``shift`` SDC's reference pin was chosen over the other registers,
-  whose mean at SS is 570.8 ps against 578.1 ps over all.
+  pins joined by name and no chip grid (r18's abstract, run by hand with the command of
+  ``make check-abstract``, 50 s).
+- In ``shift``, OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
+  the read-back (``check_sdc.tcl``) holds ``scan_en`` at 1 on the scan flops' SE pins instead of
+  its port, which times the registers behind the gates. It then allows only the gates' SE pins
+  as unconstrained endpoints and ``scan_en`` without an input delay. On r18 it reads hold at FF
+  of +0.4 ps in ``shift``. Sign-off times ``shift`` with the port held, as the SDC says.

@@ -213,4 +213,29 @@ paths of finding 4 of the closure issue. The worst hold after the route is +4.3 
 no pin is over a slew, capacitance or fanout limit in the flow's report. Hold buffers: 5,464
 after the tree and 7,200 in all (r17: 5,061 and 9,009).
 
+Trial C: setup by threshold voltage on the final routes
+-------------------------------------------------------
+
+The two misses are 7 ps on paths whose first stages are BUFx2 cells driving the wide fan-out
+of ``pick`` (98 to 130 ps each at SS), with the launching register clocked 87 ps after the
+capturing one. A cell swapped for its SLVT twin keeps its footprint and pins, so no wire
+changes. ``vt_swap.tcl`` swaps the slowest LVT or RVT stage of each path under a 3 ps margin at
+SS, one at a time, and undoes a swap where the endpoint gains nothing, where the worst setup
+slack falls, or where the worst hold slack at SS, TT or FF falls. On r18's ``7_eco.odb`` with
+its extraction, in a session of SS, TT and FF:
+
+.. code-block:: text
+
+   vt swap: _176886_ BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL (u_pipeline.stack_write_data[173]$_DFF_P_/D: -7.1 -> 5.5 ps)
+   vt swap: _176952_ BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL (u_pipeline.stack_write_data[199]$_DFF_P_/D: -5.5 -> 12.8 ps)
+   vt swap: _177376_ BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL (u_pipeline.stack_write_data[143]$_DFF_P_/D: 1.5 -> 8.3 ps)
+   vt swap: 3 cells swapped
+   WORST setup ss 5.55 hold ss 20.57 tt 12.68 ff 4.34
+
+The first version of the script read the slack properties of OpenSTA's path objects, which
+crashed the session (signal 11 in ``Properties::getProperty``); it now parses
+``report_checks`` text. A second version converted slacks that OpenSTA already gives in ps, so
+its hold guard compared values 10^12 too large and never acted; the figures above are from the
+corrected script. Commit 3b0835f runs the swaps in ``finish.tcl``, before fill, on every build.
+
 (Sign-off and own checks follow when the run ends.)
