@@ -238,4 +238,94 @@ crashed the session (signal 11 in ``Properties::getProperty``); it now parses
 its hold guard compared values 10^12 too large and never acted; the figures above are from the
 corrected script. Commit 3b0835f runs the swaps in ``finish.tcl``, before fill, on every build.
 
-(Sign-off and own checks follow when the run ends.)
+Sign-off of r18
+---------------
+
+Views and their checks from 01:04 to 01:22 UTC, then the full sign-off run (94 minutes at 14
+jobs), on r18's final database without trial C's swaps:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 3400 s
+           fail setup/func/SS: -0.007149 ns (at least 0), u_pipeline.u_stack_threshold.pick[15]$_SDFF_PN0_/QN to u_pipeline.stack_write_data[173]$_DFF_P_/D; 2 of 67987 endpoints miss, by 0.01263 ns in all
+   PASS  electrical   13 of 13 items passed, 3391 s
+   PASS  clocks       16 of 16 items passed, 4817 s
+   PASS  routing      6 of 6 items passed, 5258 s
+   SIGNOFF FAIL bm3d_ht (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Slack failed, not open, because its pending row had been taken out before the run; it is back
+in ``signoff/pending``. Lock is N/A in a clone outside the project folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r17
+     - r18
+   * - Setup at SS (sign-off)
+     - -8.4 ps, 52 endpoints (patch inputs)
+     - -7.1 ps, 2 endpoints (``stack_write_data``)
+   * - Hold, worst corner (sign-off)
+     - +9.9 ps
+     - +2.1 ps (FF, ``patch_x[4]`` to its register)
+   * - Pins over the slew limit at SS
+     - 5 (worst 0.350 ns)
+     - 0 (worst 0.305 ns)
+   * - Hold buffers after the tree, in all
+     - 5,061, 9,009
+     - 5,464, 7,200
+   * - Cell area (sign-off's cell_area_um2)
+     - 27,703.8 um2
+     - 26,996.7 um2
+   * - Utilization (sign-off's figure, own check)
+     - 50.52%, own check fails
+     - 49.69%, own check passes
+   * - Power at TT on the workload
+     - 131.5 mW
+     - 123.0 mW (clock 26.2 mW)
+   * - IR drop VDD / VSS at the feed points
+     - 2.27% / 2.11%
+     - 2.25% / 2.06%
+   * - Wire, vias
+     - 1,382,875 um, 1,820,401
+     - 1,379,950 um, 1,816,520
+   * - Clock-pin slew at TT, patch port skew at SS
+     - 46.8 ps, 45.0 ps
+     - 46.9 ps, 45.9 ps (bar 47.2)
+
+Sign-off's timing group on trial C's database
+---------------------------------------------
+
+``finish.tcl`` of commit 3b0835f on r18's ``7_eco.odb`` (in ``/var/cache/bm3d_ht/vtfinal``,
+with r18's other files linked), then ``signoff run signoff/bm3d_ht.toml --only timing -j 6``
+from a clone of that commit:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1589 s
+   PASS  parasitics   3 of 3 items passed, 1591 s
+   PASS  slack        36 of 36 items passed, 1595 s
+   PASS  corners      11 of 11 items passed, 1595 s
+   PASS  constrained  19 of 19 items passed, 2925 s
+   PASS  exceptions   3 of 3 items passed, 2925 s
+   PASS  clocks       16 of 16 items passed, 2926 s
+   PASS  sdc          21 of 21 items passed, 2926 s
+   SIGNOFF PARTIAL bm3d_ht (not signed off): 8 passed; not run: lock, design, bench, ...
+
+Setup +5.5 ps at SS, hold +2.1 ps at FF. The layout checks (drc, lvs, routing) were not run on
+this database, and its GDS was not written again; a swap changes a cell's implant layers only.
+``check_floorplan.tcl`` on it: utilization 49.69%, SLVT share 1.26%, clean.
+
+Own checks of r18
+-----------------
+
+``check_floorplan.tcl``: clean (utilization 49.69%, port registers within their bounds, patch
+1.8 um, SLVT share 1.26%). ``check_gds_layers.py``: no shape on V7, M8, V8 or M9. The scan
+shift simulations follow in the README's table.
+
+Not done
+--------
+
+r18 is two invocations of make on one build, not ``make signoff`` in one piece. Run r19,
+``make signoff`` from a clean checkout of commit d6143a2 (with the swaps), was started at 02:17
+UTC while this record was written.

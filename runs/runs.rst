@@ -166,12 +166,21 @@ Runs
      - 0
      - 0 router markers after the ECO's route
      - 27,704 (sign-off)
+   * - r18
+     - 178403b
+     - make signoff (commit d3cca7b, resumed at the ECO stage on dc8c5b6): ECO, GDS, views, full sign-off, own checks; trials A to C
+     - -4.3 at global route, -27.0 routed and extracted (flow); sign-off -7.1 (2 endpoints); +5.5 after trial C's SLVT swaps (sign-off timing group)
+     - sign-off -0.013
+     - routed -16.7 (SS), -9.2 (FF); sign-off met at every corner (+2.1 at FF); 7,200 hold buffers in all
+     - 0
+     - 0 router markers after the ECO's route
+     - 26,997 (sign-off)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
 ``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``, ``r09_routing.rst``,
 ``r09_full_signoff.rst``, ``r10_clock_balance.rst``, ``r11_balanced_tree.rst``,
 ``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, ``r14_clock_tree.rst``, ``r15_closure_tree.rst``,
-``r16_views_handoff.rst``, ``r17_one_piece.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
+``r16_views_handoff.rst``, ``r17_one_piece.rst``, ``r18_one_piece.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
 ``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``, ``r17_placed.png``; routed:
 ``r17_routed.png``.
