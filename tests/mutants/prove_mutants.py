@@ -21,6 +21,12 @@ MACRO_PINS = {"rd_out": 128, "addr_in": 8, "we_in": 1, "wd_in": 128, "ce_in": 1}
 # Each mutation is a list of exact edits to one RTL file, and each edit must match exactly once.
 # A proof expected to pass shows that the mutant changes no output of its unit. One expected to
 # fail uses a mutant that does change an output, to show that the harness sees a difference.
+# row_issue stuck at 1 for the shift of transpose buffer 2, as sign-off's draw mutates it
+ROW_ISSUE_STUCK_HIGH = [
+    ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
+     "    assign row_shift[x] = ((x == 2) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
+]
+
 PROOFS = [
     {
         "name": "bank_enable_stuck_high",
@@ -142,10 +148,7 @@ PROOFS = [
         "define": "ROW_SIDE_ONLY",
         "files": ["dct_inverse.sv"],
         "file": "dct_inverse.sv",
-        "edits": [
-            ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
-             "    assign row_shift[x] = ((x == 2) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
-        ],
+        "edits": ROW_ISSUE_STUCK_HIGH,
         "expect": "pass",
     },
     {
@@ -155,10 +158,7 @@ PROOFS = [
         "define": "ROW_SIDE_ONLY EARLY_BACK_PRESSURE",
         "files": ["dct_inverse.sv"],
         "file": "dct_inverse.sv",
-        "edits": [
-            ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
-             "    assign row_shift[x] = ((x == 2) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
-        ],
+        "edits": ROW_ISSUE_STUCK_HIGH,
         "expect": "fail",
     },
     {
@@ -169,10 +169,7 @@ PROOFS = [
         "define": "INVARIANTS",
         "files": ["dct_inverse.sv"],
         "file": "dct_inverse.sv",
-        "edits": [
-            ("    assign row_shift[x] = row_issue & (row_buffer == 2'(x));",
-             "    assign row_shift[x] = ((x == 2) ? 1'b1 : row_issue) & (row_buffer == 2'(x));"),
-        ],
+        "edits": ROW_ISSUE_STUCK_HIGH,
         "expect": "pass",
     },
     {
