@@ -121,7 +121,7 @@ M7 track grid (``check_lef.py``, r18).
      - full height of the die, pins, one strap of each net through every feed point
 
 The straps take 21.9% of the M6 tracks and 16.9% of the M7 tracks (limit 30% each), measured by
-``flow/scripts/strap_share.tcl`` on the r11 database (r16). A track counts as taken when a
+``flow/scripts/strap_share.tcl`` on the r18 database. A track counts as taken when a
 minimum-width wire on it would break the spacing that the strap's width needs.
 
 Clocks and port budgets
@@ -301,8 +301,8 @@ Test
 ----
 
 The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. The lengths
-below are from the scan shift simulation on the final netlist of r12, which is byte for byte
-that of r11.
+below are from the scan shift simulations on the final netlist of r18, which pass in two and
+four states.
 
 .. list-table::
    :header-rows: 1
@@ -344,20 +344,17 @@ Power and IR drop
      - Value
      - Run
    * - Power in ``func`` at TT on the bench's sustained workload
-     - 116.1 mW, of which SRAMs 56.6 mW (estimate), clock 18.9 mW, leakage 1.5 mW
-     - sign-off on r11
+     - 123.0 mW, of which SRAMs 56.6 mW (estimate), clock 26.2 mW, leakage 1.5 mW
+     - sign-off on r18
    * - Power in ``shift``
      - not measured
      -
-   * - Static IR drop, VDD
-     - 1.32% (9.27 mV), with the supply over the M7 pin shapes (estimate)
-     - sign-off on r11
-   * - Static IR drop, VSS
-     - 0.77%, with the supply over the M7 pin shapes (estimate)
-     - sign-off on r11
-   * - Static IR drop with the 108 feed points as the only sources
-     - to be measured on the closure run
-     -
+   * - Static IR drop, VDD, with the 108 feed points as the only sources
+     - 2.25% (15.8 mV, at bank A2)
+     - sign-off on r18
+   * - Static IR drop, VSS, with the 108 feed points as the only sources
+     - 2.06% (14.4 mV, at transpose buffer B0)
+     - sign-off on r18
 
 The drops of the chip down to the feed points and of the block beyond them add, so the chip
 can take only what these figures leave of the 2.5% per rail.
@@ -371,7 +368,7 @@ typical corner:
 - every slack figure on a path through an SRAM: the fakeram Liberty views are typical only, so
   sign-off uses them at SS and FF with a 10% derate (no port arc of the block's Liberty views
   passes an SRAM)
-- the SRAM share of the power (56.6 mW) and through it the total
+- the SRAM share of the power (56.6 mW on r18) and through it the total
 - the IR drop, which takes the specification's 3 mW for each 256x128 macro and 2 mW for each
   64x256 macro
 - DRC and LVS at the SRAMs, which are abstracts in the layout and black boxes in LVS

@@ -320,8 +320,17 @@ Own checks of r18
 -----------------
 
 ``check_floorplan.tcl``: clean (utilization 49.69%, port registers within their bounds, patch
-1.8 um, SLVT share 1.26%). ``check_gds_layers.py``: no shape on V7, M8, V8 or M9. The scan
-shift simulations follow in the README's table.
+1.8 um, SLVT share 1.26%). ``check_gds_layers.py``: no shape on V7, M8, V8 or M9. Scan shift:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknown                 (Verilator)
+   SCAN SHIFT PASS: 16 chains, 0 mismatches, 0 unknown                 (Icarus)
+   icarus: compile 23 s, run 1268 s, pattern 2198 bits
+
+The first invocation of make ran 1 h 1 min 36 s to the ECO stop, the second 3 h 5 min 38 s
+(``/usr/bin/time -v``), 26.3 GB resident at most. Its exit status is 2 because sign-off failed;
+no own check failed.
 
 Not done
 --------

@@ -183,4 +183,5 @@ Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_c
 ``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, ``r14_clock_tree.rst``, ``r15_closure_tree.rst``,
 ``r16_views_handoff.rst``, ``r17_one_piece.rst``, ``r18_one_piece.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
 ``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``, ``r17_placed.png``; routed:
-``r17_routed.png``.
+``r17_routed.png``, ``r18_routed.png`` (``flow/scripts/save_image.py`` on the final DEF, with
+``SHOW_LAYERS="M2 M3 M4 M5 M6 M7"``).

@@ -8,7 +8,7 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![routed layout, M2 to M7](runs/r17_routed.png)
+![routed layout, M2 to M7, run r18](runs/r18_routed.png)
 
 The block is **not signed off**. Run r18 (`runs/r18_one_piece.rst`) built the final database
 with `make signoff` from a clean checkout of commit d3cca7b; the run stopped in the ECO stage
@@ -18,7 +18,8 @@ Sign-off: SIGNOFF FAIL with 26 checks passed and only `slack` failed: setup at S
 7.1 ps on 2 of 67,987 endpoints (`stack_threshold`'s `pick` to `stack_write_data`), after the
 route that follows the ECO took about 19 ps from them. Hold is met at every corner in both
 modes (+2.1 ps at FF), and clocks, electrical, IR drop at the feed points, DRC, LVS and the
-function checks pass. Utilization is 49.69%.
+function checks pass. Every own check passes (utilization 49.69%, port registers, layers, and
+the two-state and four-state scan shift through all 16 chains).
 
 Commit 3b0835f adds a stage to fill that swaps cells on such paths to their SLVT twins, which
 needs no new wire. On r18's routed database it swaps three BUFx2 cells, and sign-off's timing
@@ -51,14 +52,14 @@ the same sign-off run.
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over at any corner (worst slew 0.305 ns at SS against 0.32); every switching port buffered | sign-off electrical, r18 |
 | Utilization | 50% | 49.69% by sign-off's definition (standard cells with taps, plus macros, over the core) | sign-off figures, r18; `check_floorplan.tcl` |
 | Outline | 237.654 x 356.400 um, fixed at RTL freeze | 237.654 x 356.400 um (1.500:1) | r18; sign-off goals |
-| Port registers | within a quarter of the port budget of wire (plan, section Port registers) | patch 1.8 um (bound 56), pixel 4.6 um (92), core scan 16.6 um (88), pclk scan 242.4 um (834) | `check_floorplan.tcl` |
+| Port registers | within a quarter of the port budget of wire (plan, section Port registers) | patch 1.8 um (bound 56), pixel 4.6 um (92), core scan 16.6 um (88), pclk scan 242.4 um (834) | r18, `check_floorplan.tcl` |
 | Routing | no marker, nothing above M7 | 0 router markers after the ECO's route; sign-off routing passes (0 opens, shorts or rule violations, 1,379,950 um of wire, 1,816,520 vias) | r18; sign-off routing |
 | DRC and LVS | clean | drc passes; lvs passes (SRAMs as black boxes; ASAP7 has no LVS deck, so wires were traced to pins) | sign-off drc, lvs, r18 |
 | Equivalence | final netlist equal to the synthesized netlist and to the RTL | equiv and rtl pass | sign-off, r18 |
 | Gate-level simulation | synthesized and final netlists | passes, 20 of 20 items | sign-off gatesim, r18 |
-| Scan | 16 chains, shift through all | 15 chains of 2,133 or 2,134 flops on `clk` and 216 on `pclk`; two-state and four-state simulations | own checks, r18 (see Status) |
+| Scan | 16 chains, shift through all | 15 chains of 2,133 or 2,134 flops on `clk` and 216 on `pclk`; the two-state (Verilator) and four-state (Icarus, 21 minutes) simulations in `make signoff` pass, 0 mismatches, 0 unknown | own checks, r18 |
 | Cells | size bar 150,000 (planned cells, corrected at freeze) | 149,068 synthesized; 171,090 placed in the final design | sign-off size and figures, r18 |
-| SLVT share | at most 28% | 1.26% with trial C's swaps | `check_floorplan.tcl` |
+| SLVT share | at most 28% | 1.26% (r18, and with trial C's three swaps) | r18, `check_floorplan.tcl` |
 | Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | `strap_share.tcl`, r18 views |
 | Power and static IR drop | IR drop at most 2.5% per rail, fed at the 108 feed points | 123.0 mW at TT on the workload (SRAMs 56.6 mW, an estimate; clock 26.2 mW; leakage 1.5 mW); IR drop 2.25% on VDD (15.8 mV at bank A2) and 2.06% on VSS, fed at the feed points only | sign-off power, ir, r18 |
 | Layers | M1 to M7 only | technology LEF without M8, M9, V7, V8; GDS without them | set-up script, `check_gds_layers.py` |
