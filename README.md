@@ -25,8 +25,12 @@ Commit 3b0835f adds a stage to fill that swaps cells on such paths to their SLVT
 needs no new wire. On r18's routed database it swaps three BUFx2 cells, and sign-off's timing
 group on that database (`signoff run --only timing`, SIGNOFF PARTIAL) passes all eight of its
 checks: setup +5.5 ps at SS, hold +2.1 ps at FF. That is not a full sign-off run. Run r19,
-`make signoff` from a clean checkout of commit d6143a2 with that stage, was started at 02:17 UTC
-and had not finished when this README was written; its result is not known.
+`make signoff` from a clean checkout of commit d6143a2 with that stage, stopped in the ECO
+stage's detailed route when its machine session ended; resumed to the final database, its fill
+stage made the same three swaps. Run r20 (a clean checkout of the commit that recorded r18) was
+stopped in its detailed route: that commit lists setup in signoff/pending again, and sign-off
+fails a pending row under which nothing fails, so r20 could not give SIGNOFF PASS. The row is
+removed, and run r21 is `make signoff` from a clean checkout of that commit.
 
 The RTL is frozen at commit be67180. Commit 178403b later moved the transforms' shared
 coefficient tables and carry-save helpers into one include file; the synthesized netlist is byte
@@ -111,11 +115,13 @@ Done:
 
 Open:
 
-- Setup at SS (`slack`, sign-off FAIL on r18, a pending row again): -7.1 ps on 2 endpoints.
-  The fix (SLVT swaps before fill, commit 3b0835f) passed sign-off's timing group on r18's
-  database but has not been through a full `make signoff`.
+- Setup at SS (`slack`, sign-off FAIL on r18): -7.1 ps on 2 endpoints. The fix (SLVT swaps
+  before fill, commit 3b0835f) passed sign-off's timing group on r18's database but has not
+  been through a full `make signoff`. Its pending row is removed, since with the fix nothing
+  is expected to fail under it; r21 decides.
 - `make signoff` in one piece with SIGNOFF PASS and every own check passing has not been
-  reached: r18 needed a second invocation after the ECO stopped, and r19 was still running. The
+  reached: r18 needed a second invocation after the ECO stopped, r19 and r20 were stopped
+  (above), and r21 was still running. The
   lock check is N/A in a clone outside the project folder; in the working copy `signoff lock`
   passes.
 - Clock tree targets missed (r18, after the ECO): the spread of register arrivals (61.6 ps at
