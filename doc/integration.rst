@@ -5,9 +5,12 @@ These notes are for the chip team that places ``bm3d_ht`` in the processor. The 
 and resets are specified in the interface document. Here we give what the hand-off views carry,
 and what an integrator needs but cannot read from them.
 
-The figures below come from run r18 (``runs/r18_one_piece.rst``): ``make signoff`` on a clean
+The figures below come from run r21 (``runs/r21_one_piece.rst``): ``make signoff`` on a clean
 checkout, which builds the final database, writes and checks the views, and runs the full
-sign-off and the project's own checks. The tables of the views are printed by
+sign-off and the project's own checks. r21's stages repeat run r18's, and its final design
+differs from r18's only in three cells swapped to SLVT; its view tables equal r18's but for
+setup at SS. The placement test of the abstract was run on r18's LEF, which is byte for byte
+r21's. The tables of the views are printed by
 ``flow/scripts/view_figures.py build/flow`` (``make view-figures``) from that run's build. The
 README says whether the block is signed off.
 
@@ -89,7 +92,7 @@ the die's lower-left corner:
 
 Each point lies on an M7 strap of its net, which is a ``VDD`` or ``VSS`` pin shape in the
 abstract. Each VDD strap is centred on its points and each VSS strap 0.032 um from them, on the
-M7 track grid (``check_lef.py``, r18).
+M7 track grid (``check_lef.py``, r21).
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +124,7 @@ M7 track grid (``check_lef.py``, r18).
      - full height of the die, pins, one strap of each net through every feed point
 
 The straps take 21.9% of the M6 tracks and 16.9% of the M7 tracks (limit 30% each), measured by
-``flow/scripts/strap_share.tcl`` on the r18 database. A track counts as taken when a
+``flow/scripts/strap_share.tcl`` on the r21 database. A track counts as taken when a
 minimum-width wire on it would break the spacing that the strap's width needs.
 
 Clocks and port budgets
@@ -129,7 +132,7 @@ Clocks and port budgets
 
 ``clk`` and ``pclk`` are asynchronous. No path between them needs timing at the top level beyond
 the bounds in the block's SDC. The insertion delay below is measured from the clock port to the
-clock pins of the block's registers, clock gates and SRAMs, without derates (r18, rising edge).
+clock pins of the block's registers, clock gates and SRAMs, without derates (r21, rising edge).
 The mean is the mean over the registers, which the SDC uses.
 
 .. list-table::
@@ -201,8 +204,8 @@ clock pin:
 In the hand-off SDC each port delay names a ``-reference_pin``, the clock pin of the register
 that ``at_mean_arrival`` chose with SS, TT and FF loaded, and a comment gives the mean per
 corner. The SDC reads into a session without ``/opt/signoff``. With the hand-off netlist and
-SPEF it gives, in ``func``, setup -7.1 ps at SS (two ``stack_write_data`` endpoints) and hold
-+20.6, +12.7 and +1.9 ps at SS, TT and FF (r18). Sign-off takes the register nearest the mean
+SPEF it gives, in ``func``, setup +5.5 ps at SS and hold +20.6, +12.7 and +1.9 ps at SS, TT
+and FF (r21; r18, before the SLVT swaps, gave -7.1 ps of setup at SS). Sign-off takes the register nearest the mean
 one corner at a time, which moved r17's port figures by up to 1.2 ps.
 
 The Liberty views time the ports from the ``clk`` and ``pclk`` pins, with the insertion delay
@@ -210,7 +213,7 @@ inside every arc. They are written without the SDC's port drivers, because the m
 counts the clock port's driver into every arc: with the drivers, every clock-to-output arc at SS
 grew by 21 ps on ``clk`` and 10 ps on ``pclk`` (r16). The writer also sets the SDC's derates
 aside, so the views carry none. The chip applies its own drivers and derates. Port figures of
-the views (r18; outputs at 2.88 fF, the least load of their tables):
+the views (r21; outputs at 2.88 fF, the least load of their tables):
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +304,7 @@ Test
 ----
 
 The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. The lengths
-below are from the scan shift simulations on the final netlist of r18, which pass in two and
+below are from the scan shift simulations on the final netlist of r21, which pass in two and
 four states.
 
 .. list-table::
@@ -345,16 +348,16 @@ Power and IR drop
      - Run
    * - Power in ``func`` at TT on the bench's sustained workload
      - 123.0 mW, of which SRAMs 56.6 mW (estimate), clock 26.2 mW, leakage 1.5 mW
-     - sign-off on r18
+     - sign-off on r21
    * - Power in ``shift``
      - not measured
      -
    * - Static IR drop, VDD, with the 108 feed points as the only sources
      - 2.25% (15.8 mV, at bank A2)
-     - sign-off on r18
+     - sign-off on r21
    * - Static IR drop, VSS, with the 108 feed points as the only sources
      - 2.06% (14.4 mV, at transpose buffer B0)
-     - sign-off on r18
+     - sign-off on r21
 
 The drops of the chip down to the feed points and of the block beyond them add, so the chip
 can take only what these figures leave of the 2.5% per rail.
@@ -368,7 +371,7 @@ typical corner:
 - every slack figure on a path through an SRAM: the fakeram Liberty views are typical only, so
   sign-off uses them at SS and FF with a 10% derate (no port arc of the block's Liberty views
   passes an SRAM)
-- the SRAM share of the power (56.6 mW on r18) and through it the total
+- the SRAM share of the power (56.6 mW on r21) and through it the total
 - the IR drop, which takes the specification's 3 mW for each 256x128 macro and 2 mW for each
   64x256 macro
 - DRC and LVS at the SRAMs, which are abstracts in the layout and black boxes in LVS
@@ -387,5 +390,5 @@ What was not checked
 - In ``shift``, OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
   the read-back (``check_sdc.tcl``) holds ``scan_en`` at 1 on the scan flops' SE pins instead of
   its port, which times the registers behind the gates. It then allows only the gates' SE pins
-  as unconstrained endpoints and ``scan_en`` without an input delay. On r18 it reads hold at FF
+  as unconstrained endpoints and ``scan_en`` without an input delay. On r21 it reads hold at FF
   of +0.4 ps in ``shift``. Sign-off times ``shift`` with the port held, as the SDC says.

@@ -175,13 +175,40 @@ Runs
      - 0
      - 0 router markers after the ECO's route
      - 26,997 (sign-off)
+   * - r19
+     - 178403b
+     - make signoff (clean checkout of commit d6143a2), stopped in the ECO's detailed route by the end of a machine session; resumed to the final database and GDS (same three SLVT swaps as trial C)
+     - as r18 up to the ECO; +5.5 after the swaps (flow)
+     - as r18
+     - as r18
+     - 0
+     - 0 router markers after the ECO's route
+     - as r18
+   * - r20
+     - 178403b
+     - make signoff (clean checkout of commit 4104f9e), stopped in the detailed route: that commit's pending list held a row under which nothing would fail
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+   * - r21
+     - 178403b
+     - make signoff in one piece from a clean checkout (commit 3f77fad): SIGNOFF PASS, every own check passes
+     - -4.3 at global route, -27.0 routed and extracted (flow); sign-off +5.5 after the fill stage's SLVT swaps
+     - sign-off 0
+     - sign-off met at every corner (+2.1 at FF); 7,200 hold buffers in all
+     - 0
+     - 0 router markers after the ECO's route
+     - 26,997 (sign-off)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
 ``r07_reset_copies.rst``, ``r08_placed_in_budget.rst``, ``r09_routing.rst``,
 ``r09_full_signoff.rst``, ``r10_clock_balance.rst``, ``r11_balanced_tree.rst``,
 ``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, ``r14_clock_tree.rst``, ``r15_closure_tree.rst``,
-``r16_views_handoff.rst``, ``r17_one_piece.rst``, ``r18_one_piece.rst``, and ``own_checks.rst`` for the project's own checks. Placed pictures:
+``r16_views_handoff.rst``, ``r17_one_piece.rst``, ``r18_one_piece.rst``, ``r21_one_piece.rst`` (with r19 and r20), and ``own_checks.rst`` for the project's own checks. Placed pictures:
 ``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``, ``r17_placed.png``; routed:
 ``r17_routed.png``, ``r18_routed.png`` (``flow/scripts/save_image.py`` on the final DEF, with
 ``SHOW_LAYERS="M2 M3 M4 M5 M6 M7"``).

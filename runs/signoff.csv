@@ -11,7 +11,7 @@ bm3d_ht,hold_slack_ns,0.002139
 bm3d_ht,max_delays_ns,10.943
 bm3d_ht,period_ns,0.943
 bm3d_ht,power_mw,123.038
-bm3d_ht,setup_slack_ns,-0.007149
+bm3d_ht,setup_slack_ns,0.005547
 bm3d_ht,synth_cells,149068
 bm3d_ht,timed_endpoints,136138
 bm3d_ht,wire_length_um,1.37995e+06

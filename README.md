@@ -10,27 +10,27 @@ the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
 ![routed layout, M2 to M7, run r18](runs/r18_routed.png)
 
-The block is **not signed off**. Run r18 (`runs/r18_one_piece.rst`) built the final database
-with `make signoff` from a clean checkout of commit d3cca7b; the run stopped in the ECO stage
-(GRT-0703 in incremental global routing), and `make signoff` was started again in the same
-clone on commit dc8c5b6, which changed only the ECO script, so it resumed at the ECO stage.
-Sign-off: SIGNOFF FAIL with 26 checks passed and only `slack` failed: setup at SS misses by
-7.1 ps on 2 of 67,987 endpoints (`stack_threshold`'s `pick` to `stack_write_data`), after the
-route that follows the ECO took about 19 ps from them. Hold is met at every corner in both
-modes (+2.1 ps at FF), and clocks, electrical, IR drop at the feed points, DRC, LVS and the
-function checks pass. Every own check passes (utilization 49.69%, port registers, layers, and
-the two-state and four-state scan shift through all 16 chains).
+(The picture is of run r18's final routes. Run r21's routes are the same: its stages repeat
+r18's, and it differs from r18 only in the three cells that its fill stage swapped to SLVT.)
 
-Commit 3b0835f adds a stage to fill that swaps cells on such paths to their SLVT twins, which
-needs no new wire. On r18's routed database it swaps three BUFx2 cells, and sign-off's timing
-group on that database (`signoff run --only timing`, SIGNOFF PARTIAL) passes all eight of its
-checks: setup +5.5 ps at SS, hold +2.1 ps at FF. That is not a full sign-off run. Run r19,
-`make signoff` from a clean checkout of commit d6143a2 with that stage, stopped in the ECO
-stage's detailed route when its machine session ended; resumed to the final database, its fill
-stage made the same three swaps. Run r20 (a clean checkout of the commit that recorded r18) was
-stopped in its detailed route: that commit lists setup in signoff/pending again, and sign-off
-fails a pending row under which nothing fails, so r20 could not give SIGNOFF PASS. The row is
-removed, and run r21 is `make signoff` from a clean checkout of that commit.
+The block is **signed off**. Run r21 (`runs/r21_one_piece.rst`) was `make signoff` in one piece
+from a clean checkout of commit 3f77fad: SIGNOFF PASS at `bm3d_ht` with 27 checks passed and 7
+not applicable (lock, in a clone outside the project folder; frozen, antenna, rebuilt, levels,
+faults and record, which have nothing to judge), and every own check passed (utilization
+49.69%, outline, pin sides, macros, chains, feed points, strap share, port registers, SLVT share
+1.26%, no shape above M7, and the two-state and four-state scan shift through all 16 chains).
+Setup is met at SS by 5.5 ps after the fill stage's SLVT swaps (commit 3b0835f), hold at every
+corner (+2.1 ps at FF).
+
+**Release 1.0 is not named yet.** `signoff run --release` has no verdict on r21's database:
+two attempts, each run at low priority beside a flow run (one on run r19's database, whose final
+DEF and GDS are byte for byte r21's, and one on r21's), were stopped by the kernel's
+out-of-memory killer before their verdict, and a third, started at 08:30 UTC with only r21's own
+checks and a CI test beside it, was still running when this README was committed. The release run must run alone (about 95 minutes).
+
+Runs r19 and r20 were stopped before their sign-off: r19 when a machine session ended, r20
+because the commit it was cloned from listed setup in `signoff/pending` again, and sign-off
+fails a pending row under which nothing fails.
 
 The RTL is frozen at commit be67180. Commit 178403b later moved the transforms' shared
 coefficient tables and carry-save helpers into one include file; the synthesized netlist is byte
@@ -40,35 +40,35 @@ on M7 that the limits list.
 
 ## Targets and measured results
 
-Figures come from run r18 (`runs/r18_one_piece.rst`): the final database of commit dc8c5b6's
-flow (stages before the ECO from commit d3cca7b, with the same content), its full sign-off run
-(`runs/signoff.csv`) and the own checks. Function figures (bench, mutants, coverage) come from
-the same sign-off run.
+Figures come from run r21 (`runs/r21_one_piece.rst`): the final database of `make signoff` on
+a clean checkout of commit 3f77fad, its full sign-off run (`runs/signoff.csv`) and the own
+checks. Function figures (bench, mutants, coverage) come from the same sign-off run. Every
+figure of r21 but setup at SS equals run r18's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps | sign-off setup at SS -7.1 ps on 2 endpoints (12.6 ps in all); TT +121.5 ps, FF +168.7 ps. With the SLVT swaps of commit 3b0835f on the same database: +5.5 ps at SS (sign-off timing group only) | sign-off slack, r18; trial C |
-| Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload`, r18 |
-| Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload`, r18 |
-| Hold at every corner | >= 0 with 8 ps uncertainty | met at SS, TT and FF in both modes (+20.6, +12.7, +2.1 ps); 5,464 hold buffers after the tree, 7,200 in all | sign-off slack, r18 |
-| Clock tree (plan, section Clock tree) | insertion <= 560 ps SS; spread <= 35/22 ps SS/FF; gate lead <= 100 ps; SRAM lead >= 25 ps FF; <= 5,000 hold buffers after the tree | 515.2 ps; 61.6/36.0 ps; 80.5 to 140.7 ps; 17.2 to 35.4 ps; 5,464 | `clock_targets.tcl` after the ECO, r18 |
-| Clocks | port registers within 5% of the period of the mean; clock-pin slew at TT at most 60 ps | port registers within the bar at every corner (patch registers 45.9 ps before the mean at SS, bar 47.2 ps); clock-pin slew 46.9 ps at TT, 0 of 32,213 pins over | sign-off clocks, r18 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over at any corner (worst slew 0.305 ns at SS against 0.32); every switching port buffered | sign-off electrical, r18 |
-| Utilization | 50% | 49.69% by sign-off's definition (standard cells with taps, plus macros, over the core) | sign-off figures, r18; `check_floorplan.tcl` |
-| Outline | 237.654 x 356.400 um, fixed at RTL freeze | 237.654 x 356.400 um (1.500:1) | r18; sign-off goals |
-| Port registers | within a quarter of the port budget of wire (plan, section Port registers) | patch 1.8 um (bound 56), pixel 4.6 um (92), core scan 16.6 um (88), pclk scan 242.4 um (834) | r18, `check_floorplan.tcl` |
-| Routing | no marker, nothing above M7 | 0 router markers after the ECO's route; sign-off routing passes (0 opens, shorts or rule violations, 1,379,950 um of wire, 1,816,520 vias) | r18; sign-off routing |
-| DRC and LVS | clean | drc passes; lvs passes (SRAMs as black boxes; ASAP7 has no LVS deck, so wires were traced to pins) | sign-off drc, lvs, r18 |
-| Equivalence | final netlist equal to the synthesized netlist and to the RTL | equiv and rtl pass | sign-off, r18 |
-| Gate-level simulation | synthesized and final netlists | passes, 20 of 20 items | sign-off gatesim, r18 |
-| Scan | 16 chains, shift through all | 15 chains of 2,133 or 2,134 flops on `clk` and 216 on `pclk`; the two-state (Verilator) and four-state (Icarus, 21 minutes) simulations in `make signoff` pass, 0 mismatches, 0 unknown | own checks, r18 |
-| Cells | size bar 150,000 (planned cells, corrected at freeze) | 149,068 synthesized; 171,090 placed in the final design | sign-off size and figures, r18 |
-| SLVT share | at most 28% | 1.26% (r18, and with trial C's three swaps) | r18, `check_floorplan.tcl` |
-| Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | `strap_share.tcl`, r18 views |
-| Power and static IR drop | IR drop at most 2.5% per rail, fed at the 108 feed points | 123.0 mW at TT on the workload (SRAMs 56.6 mW, an estimate; clock 26.2 mW; leakage 1.5 mW); IR drop 2.25% on VDD (15.8 mV at bank A2) and 2.06% on VSS, fed at the feed points only | sign-off power, ir, r18 |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | sign-off setup at SS +5.5 ps (after three SLVT swaps in the fill stage; -7.1 ps on r18 without them); TT +121.5 ps, FF +168.7 ps | sign-off slack, r21 |
+| Group interval (`bench_group_cycles`) | at most 128 cycles | 110 | bench `workload`, r21 |
+| Frame change beyond eight groups | at most 2,000 cycles | 1,528 | bench `workload`, r21 |
+| Hold at every corner | >= 0 with 8 ps uncertainty | met at SS, TT and FF in both modes (+20.6, +12.7, +2.1 ps); 5,464 hold buffers after the tree, 7,200 in all | sign-off slack, r21 |
+| Clock tree (plan, section Clock tree) | insertion <= 560 ps SS; spread <= 35/22 ps SS/FF; gate lead <= 100 ps; SRAM lead >= 25 ps FF; <= 5,000 hold buffers after the tree | 515.2 ps; 61.6/36.0 ps; 80.5 to 140.7 ps; 17.2 to 35.4 ps; 5,464 | `clock_targets.tcl` after the ECO, r21 |
+| Clocks | port registers within 5% of the period of the mean; clock-pin slew at TT at most 60 ps | port registers within the bar at every corner (patch registers 45.9 ps before the mean at SS, bar 47.2 ps); clock-pin slew 46.9 ps at TT, 0 of 32,213 pins over | sign-off clocks, r21 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over at any corner (worst slew 0.305 ns at SS against 0.32); every switching port buffered | sign-off electrical, r21 |
+| Utilization | 50% | 49.69% by sign-off's definition (standard cells with taps, plus macros, over the core) | sign-off figures, r21; `check_floorplan.tcl` |
+| Outline | 237.654 x 356.400 um, fixed at RTL freeze | 237.654 x 356.400 um (1.500:1) | r21; sign-off goals |
+| Port registers | within a quarter of the port budget of wire (plan, section Port registers) | patch 1.8 um (bound 56), pixel 4.6 um (92), core scan 16.6 um (88), pclk scan 242.4 um (834) | r21, `check_floorplan.tcl` |
+| Routing | no marker, nothing above M7 | 0 router markers after the ECO's route; sign-off routing passes (0 opens, shorts or rule violations, 1,379,950 um of wire, 1,816,520 vias) | r21; sign-off routing |
+| DRC and LVS | clean | drc passes; lvs passes (SRAMs as black boxes; ASAP7 has no LVS deck, so wires were traced to pins) | sign-off drc, lvs, r21 |
+| Equivalence | final netlist equal to the synthesized netlist and to the RTL | equiv and rtl pass | sign-off, r21 |
+| Gate-level simulation | synthesized and final netlists | passes, 20 of 20 items | sign-off gatesim, r21 |
+| Scan | 16 chains, shift through all | 15 chains of 2,133 or 2,134 flops on `clk` and 216 on `pclk`; the two-state (Verilator) and four-state (Icarus, 21 minutes) simulations in `make signoff` pass, 0 mismatches, 0 unknown | own checks, r21 |
+| Cells | size bar 150,000 (planned cells, corrected at freeze) | 149,068 synthesized; 171,090 placed in the final design | sign-off size and figures, r21 |
+| SLVT share | at most 28% | 1.26% (r21, with the fill stage's three swaps) | r21, `check_floorplan.tcl` |
+| Strap share of M6 and M7 tracks | at most 30% each | 21.9% (M6), 16.9% (M7) | `strap_share.tcl`, r21 views |
+| Power and static IR drop | IR drop at most 2.5% per rail, fed at the 108 feed points | 123.0 mW at TT on the workload (SRAMs 56.6 mW, an estimate; clock 26.2 mW; leakage 1.5 mW); IR drop 2.25% on VDD (15.8 mV at bank A2) and 2.06% on VSS, fed at the feed points only | sign-off power, ir, r21 |
 | Layers | M1 to M7 only | technology LEF without M8, M9, V7, V8; GDS without them | set-up script, `check_gds_layers.py` |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 caught; of the five survivors three proved equivalent, one on its control part, one under an assumption on back-pressure | sign-off mutants, r18; `tests/mutants/` |
-| Coverage | 90% lines and branches | 99.87% lines, 99.82% branches (the inverse Haar's saturation uncovered) | sign-off coverage, r18 |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 caught; of the five survivors three proved equivalent, one on its control part, one under an assumption on back-pressure | sign-off mutants, r21; `tests/mutants/` |
+| Coverage | 90% lines and branches | 99.87% lines, 99.82% branches (the inverse Haar's saturation uncovered) | sign-off coverage, r21 |
 
 ## Status
 
@@ -107,28 +107,26 @@ Done:
   (`flow/scripts/clock_targets.tcl`), one corner a session.
 - The M6 and M7 straps centred on the feed points (they stood half a strap west of them up to
   r15); the floorplan check wants each point inside its strap.
-- Hand-off views from make (r16 on r11's database, r17 and r18 on the final one): GDS, LEF
+- Hand-off views from make (r16 on r11's database, r17, r18 and r21 on the final one): GDS, LEF
   abstract checked and placed in a test floorplan, Liberty at SS, TT and FF each from its own
   session, SPEF per corner, netlist, an SDC per mode that reads without the sign-off helper, and
   the measured strap share. The `shift` read-back times the registers behind the clock gates.
   `make view-figures` prints the integration notes' tables from a build.
+- `make signoff` in one piece from a clean checkout with SIGNOFF PASS and every own check
+  passing (r21, commit 3f77fad). Setup at SS, the last class open on r18 (-7.1 ps on 2
+  endpoints), is met by the SLVT swaps before fill (+5.5 ps).
 
 Open:
 
-- Setup at SS (`slack`, sign-off FAIL on r18): -7.1 ps on 2 endpoints. The fix (SLVT swaps
-  before fill, commit 3b0835f) passed sign-off's timing group on r18's database but has not
-  been through a full `make signoff`. Its pending row is removed, since with the fix nothing
-  is expected to fail under it; r21 decides.
-- `make signoff` in one piece with SIGNOFF PASS and every own check passing has not been
-  reached: r18 needed a second invocation after the ECO stopped, r19 and r20 were stopped
-  (above), and r21 was still running. The
-  lock check is N/A in a clone outside the project folder; in the working copy `signoff lock`
-  passes.
-- Clock tree targets missed (r18, after the ECO): the spread of register arrivals (61.6 ps at
-  SS, 36.0 ps at FF between the 1st and 99th percentile), the lead of the slowest clock gates
-  (140.7 ps at SS), the SRAM lead at FF for some SRAMs (17.2 ps against 25), and the hold buffer
-  count after the tree (5,464 against 5,000). Sign-off's clock and hold checks pass.
-- Release 1.0 waits for SIGNOFF PASS.
+- Release 1.0: `signoff run --release` on r21's final database has no verdict yet (two
+  attempts stopped by the out-of-memory killer while a flow run shared the machine, a third
+  still running at this commit), so no commit is named as release 1.0.
+- Clock tree targets missed (r21 after the ECO, equal to r18's): the spread of register
+  arrivals (61.6 ps at SS, 36.0 ps at FF between the 1st and 99th percentile, against 35 and
+  22), the lead of the slowest clock gates (140.7 ps at SS against 100), the SRAM lead at FF
+  for some SRAMs (17.2 ps against 25), and the hold buffer count after the tree (5,464 against
+  5,000). Sign-off's clock and hold checks pass.
+- Hold at FF is met by 2.1 ps, a thin margin.
 
 ## Known weaknesses
 
@@ -209,15 +207,15 @@ SLVT share), `check_gds_layers.py` (no shape on M8, M9, V7 or V8) and the scan s
 through all 16 chains (`flow/scripts/scan_shift.py`). Each own check was seen to fail on a bad
 input (`runs/own_checks.rst`, `runs/r15_closure_tree.rst`).
 
-Run r17 (`runs/r17_one_piece.rst`) was `make signoff` in one piece from a clean checkout of
-commit 7149d99, with an empty `HOME`: 3 h 43 min in all, 26.4 GB resident in its largest
-process (`/usr/bin/time -v`). Run r18's stages (`runs/r18_one_piece.rst`, minutes, by the
-outputs' times): synthesis 1.4, floorplan to global placement 2.0, placement 6.5, clock tree with
-balance, scan reorder and hold repair 12.2 (8 threads), clock figures 1.0, global route 4.3,
-detailed route 23.7 (14 threads, 25.9 GB), the ECO stage 38.6 (extraction, clock figures and
-repair 11.9 at 4 threads, detailed route of every net and extraction 26.7 at 14 threads), fill,
-final database and GDS 5.4, views and their checks 18.1, the full sign-off run 94 at 14 jobs,
-then the own checks. Thread counts are pinned per stage in `flow/Makefile` (`NUM_THREADS`,
+Run r21 (`runs/r21_one_piece.rst`) was `make signoff` in one piece from a clean checkout of
+commit 3f77fad: 4 h 11 min in all, 26.2 GB resident in its largest process (`/usr/bin/time -v`).
+Its stages (minutes, by the outputs' times; other runs shared the machine throughout:
+r19's resumed ECO route and views, then release attempts): synthesis 1.9, floorplan to global
+placement 2.2, placement 7.7, clock tree with balance, scan reorder and hold repair 13.6 (8 threads), clock figures and global route 6.8,
+detailed route 27.2 (14 threads), the ECO stage with its detailed route of every net 38.5, fill
+with the SLVT swaps, final database and GDS 8.4, views and their checks 19.8, the full sign-off run 91 at 14
+jobs, then the own checks 33. Run r18's stages took 1.4, 2.0, 6.5, 12.2, 5.3, 23.7, 38.6,
+5.4, 18.1 and 94 minutes. Thread counts are pinned per stage in `flow/Makefile` (`NUM_THREADS`,
 `ROUTE_THREADS`, `ECO_THREADS`) and `Makefile` (`SIGNOFF_JOBS`), since a stage repeats exactly
 only at the same count.
 
