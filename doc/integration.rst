@@ -383,7 +383,10 @@ until the chip is timed flat with the netlist and SPEF.
 What was not checked
 --------------------
 
-- The Liberty views were not compared with flat timing of the block inside a chip.
+- The Liberty views were not compared with flat timing of the block inside a chip. Hold inside
+  the block is met at FF by 2.1 ps only (sign-off on r21), so a chip that times the block flat
+  with its own derates, uncertainty or a different FF extraction can read hold misses inside
+  the block that these views do not show; the chip should time the block flat at FF.
 - The abstract was placed and routed to in a test floorplan at TT only, with the block's supply
   pins joined by name and no chip grid (r18's abstract, run by hand with the command of
   ``make check-abstract``, 50 s).

@@ -198,7 +198,7 @@ piece, took 3 h 43 min).
 Release runs
 ------------
 
-``signoff run signoff/bm3d_ht.toml --release`` on r21's final database. Three attempts:
+``signoff run signoff/bm3d_ht.toml --release`` on r21's final database. Four attempts:
 
 - On r19's database (byte for byte r21's final DEF and GDS), from 05:03 UTC at low priority
   beside r21: every check that finished passed, then the kernel's out-of-memory killer stopped
@@ -208,8 +208,60 @@ Release runs
   is judged: it passed), from 07:02 at low priority beside r21's sign-off run: stopped the same
   way at about 08:14. No verdict.
 - On r21's build, the same clone, alone at full priority from 08:30 (r21's own checks and a CI
-  test shared the machine): still running when this record was committed; its verdict is not
-  known here.
+  test shared the machine): stopped with the machine session at about 09:50, before
+  ``routing`` and the clock and SDC group finished. Every check that had finished passed
+  (``ir`` the last, at 4,246 s). No verdict.
+- On r21's build (kept in the cache folder), from a new clone of commit 3f77fad beside the
+  project folder, alone on the machine, with ``-j 14`` and ``--out`` in the cache folder, on
+  2026-12-26 from 10:03 to 11:40 UTC:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  bench        14 of 14 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 83 s
+   PASS  design       14 of 14 items passed, 84 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 168 s
+   PASS  placement    4 of 4 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 249 s
+   PASS  mutants      2 of 2 items passed, 404 s
+   PASS  rtl          6 of 6 items passed, 798 s
+   PASS  grid         7 of 7 items passed, 808 s
+   PASS  gatesim      20 of 20 items passed, 1120 s
+   PASS  drc          3 of 3 items passed, 1289 s
+   PASS  electrical   13 of 13 items passed, 2248 s
+   PASS  parasitics   3 of 3 items passed, 2253 s
+   PASS  slack        36 of 36 items passed, 2260 s
+   PASS  corners      11 of 11 items passed, 2260 s
+   PASS  macros       11 of 11 items passed, 2492 s
+   PASS  lvs          7 of 7 items passed, 3365 s
+   PASS  exceptions   3 of 3 items passed, 4116 s
+   PASS  constrained  19 of 19 items passed, 4117 s
+   PASS  clocks       16 of 16 items passed, 4117 s
+   PASS  sdc          21 of 21 items passed, 4117 s
+   PASS  crossings    6 of 6 items passed, 4359 s
+   PASS  power        4 of 4 items passed, 4697 s
+   PASS  ir           2 of 2 items passed, 5302 s
+   PASS  routing      6 of 6 items passed, 5833 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bm3d_ht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures line equals r21's sign-off run (setup at SS +5.5 ps, hold +2.1 ps, 123.04 mW):
+
+.. code-block:: text
+
+   figures: bench_group_cycles=110 bench_frame_change_cycles=1528 bench_cycles=1.709e+05 synth_cells=1.4907e+05 die_area_um2=84700 core_area_um2=84418 cell_area_um2=26997 wire_length_um=1.3799e+06 power_mw=123.04 period_ns=0.943 setup_slack_ns=0.005547 hold_slack_ns=0.002139 timed_endpoints=1.3614e+05 exceptions=20 excepted_endpoints=784 max_delays_ns=10.943
+
+Against r21's own sign-off run, ``lock`` (judged from the clone beside the project folder) and
+``record`` passed in place of not applicable. The run wrote nothing into the clone (``git status``
+clean afterwards). Release 1.0 is commit 3f77fad on this verdict.
 
 The main process of the sign-off command holds 13 to 15 GB, and its sessions add more, so two
 sign-off runs beside a flow run do not fit in the machine's 47 GB. The release run must run

@@ -195,7 +195,7 @@ Runs
      - not reached
    * - r21
      - 178403b
-     - make signoff in one piece from a clean checkout (commit 3f77fad): SIGNOFF PASS, every own check passes
+     - make signoff in one piece from a clean checkout (commit 3f77fad): SIGNOFF PASS, every own check passes; ``signoff run --release`` on its database: SIGNOFF PASS (29 passed), release 1.0
      - -4.3 at global route, -27.0 routed and extracted (flow); sign-off +5.5 after the fill stage's SLVT swaps
      - sign-off 0
      - sign-off met at every corner (+2.1 at FF); 7,200 hold buffers in all

@@ -10,8 +10,9 @@ the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
 ![routed layout, M2 to M7, run r18](runs/r18_routed.png)
 
-(The picture is of run r18's final routes. Run r21's routes are the same: its stages repeat
-r18's, and it differs from r18 only in the three cells that its fill stage swapped to SLVT.)
+(The picture was drawn from run r18's final DEF. Drawn again the same way from run r21's final
+DEF, it is byte for byte the same file: r21 differs from r18 only in the three cells that its
+fill stage swapped to SLVT, which change no wire.)
 
 The block is **signed off**. Run r21 (`runs/r21_one_piece.rst`) was `make signoff` in one piece
 from a clean checkout of commit 3f77fad: SIGNOFF PASS at `bm3d_ht` with 27 checks passed and 7
@@ -22,11 +23,18 @@ faults and record, which have nothing to judge), and every own check passed (uti
 Setup is met at SS by 5.5 ps after the fill stage's SLVT swaps (commit 3b0835f), hold at every
 corner (+2.1 ps at FF).
 
-**Release 1.0 is not named yet.** `signoff run --release` has no verdict on r21's database:
-two attempts, each run at low priority beside a flow run (one on run r19's database, whose final
-DEF and GDS are byte for byte r21's, and one on r21's), were stopped by the kernel's
-out-of-memory killer before their verdict, and a third, started at 08:30 UTC with only r21's own
-checks and a CI test beside it, was still running when this README was committed. The release run must run alone (about 95 minutes).
+**Release 1.0 is commit 3f77fad** (tag `v1.0`), the commit that r21 built. `signoff run
+signoff/bm3d_ht.toml --release` on r21's final database, from a clean clone of that commit beside
+the project folder (so that `lock` is judged), gave on 2026-12-26 at 11:40 UTC:
+
+```
+SIGNOFF PASS bm3d_ht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+(`runs/r21_one_piece.rst`, section Release runs). Commits after 3f77fad change only records and
+documents. Three earlier release attempts had no verdict: two, run beside flow runs, were
+stopped by the kernel's out-of-memory killer, and one by the end of a machine session. The
+release run must run alone (about 95 minutes).
 
 Runs r19 and r20 were stopped before their sign-off: r19 when a machine session ended, r20
 because the commit it was cloned from listed setup in `signoff/pending` again, and sign-off
@@ -113,20 +121,20 @@ Done:
   the measured strap share. The `shift` read-back times the registers behind the clock gates.
   `make view-figures` prints the integration notes' tables from a build.
 - `make signoff` in one piece from a clean checkout with SIGNOFF PASS and every own check
-  passing (r21, commit 3f77fad). Setup at SS, the last class open on r18 (-7.1 ps on 2
+  passing (r21, commit 3f77fad), and release 1.0: commit 3f77fad, whose `signoff run --release`
+  on r21's database gave SIGNOFF PASS. Setup at SS, the last class open on r18 (-7.1 ps on 2
   endpoints), is met by the SLVT swaps before fill (+5.5 ps).
 
 Open:
 
-- Release 1.0: `signoff run --release` on r21's final database has no verdict yet (two
-  attempts stopped by the out-of-memory killer while a flow run shared the machine, a third
-  still running at this commit), so no commit is named as release 1.0.
 - Clock tree targets missed (r21 after the ECO, equal to r18's): the spread of register
   arrivals (61.6 ps at SS, 36.0 ps at FF between the 1st and 99th percentile, against 35 and
   22), the lead of the slowest clock gates (140.7 ps at SS against 100), the SRAM lead at FF
   for some SRAMs (17.2 ps against 25), and the hold buffer count after the tree (5,464 against
   5,000). Sign-off's clock and hold checks pass.
-- Hold at FF is met by 2.1 ps, a thin margin.
+- Hold at FF is met by 2.1 ps, a thin margin. A chip that times the block flat with its own
+  derates or uncertainty may read hold misses inside the block that the Liberty views do not
+  show (integration notes, section What was not checked).
 
 ## Known weaknesses
 
