@@ -32,10 +32,12 @@ early: $(BUILD)/4_global_place.odb
 # FULL SIGN-OFF
 # From a clean checkout: the flow to GDS and the views, the command's full run, then the project's own checks.
 # Every part runs even when an earlier one fails, and the target fails if any did. --record adds the run to
-# runs/signoff.csv, which is committed with the run's record.
+# runs/signoff.csv, which is committed with the run's record. The power breakdown by group follows sign-off, on its
+# parasitics and workload activity.
 signoff: $(BUILD)/7_final.odb gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory power-breakdown SIGNOFF_POWER=$$(python3 -c 'import json; print(json.load(open("build/signoff/bm3d_ht/report.json"))["figures"]["power_mw"])' 2>/dev/null) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -43,6 +45,7 @@ own-checks: $(BUILD)/7_final.odb gds
 	@status=0; \
 	DATABASE=$(BUILD)/7_final.odb TECH_LEF=$(TECH_LEF) REQUIRE_CHAINS=1 $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_final.txt || status=1; \
 	$(MAKE) --no-print-directory check-gds || status=1; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory scan-sim-4state || status=1; \
 	exit $$status

@@ -64,14 +64,15 @@ First review
      - With VSS fed only from ``x = 40`` on, the west strip sees 18 mV on VSS.
      - high
      - Feed points VDD at ``x = 10 + 40i``, VSS at ``x = 30 + 40i``, ``y = 20 + 40j``.
-     - sign-off ``ir`` on the routed design (not run yet)
+     - sign-off ``ir`` on run r21: VSS 14.4 mV (2.06%) at its worst, at SRAM B0 in the west
+       strip, VDD 15.8 mV (2.25%)
    * - R8
      - An outline sized from the synthesized area is already over 50% before hold buffers,
        taps and the tree.
      - medium
      - The outline is fixed at RTL freeze from the growth measured in the first full pass.
        SRAM clock pins hang on the register tree.
-     - utilization check on the routed design (not run yet)
+     - utilization check on run r21's final database: 49.69%
 
 Second review
 -------------

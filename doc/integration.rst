@@ -372,8 +372,8 @@ typical corner:
   sign-off uses them at SS and FF with a 10% derate (no port arc of the block's Liberty views
   passes an SRAM)
 - the SRAM share of the power (56.6 mW on r21) and through it the total
-- the IR drop, which takes the specification's 3 mW for each 256x128 macro and 2 mW for each
-  64x256 macro
+- the IR drop, which takes each SRAM's typical-only Liberty power plus the specification's 3 mW
+  for each 256x128 macro and 2 mW for each 64x256 macro
 - DRC and LVS at the SRAMs, which are abstracts in the layout and black boxes in LVS
 
 The block's own views are abstracts too. Its Liberty has only port arcs, no power and no

@@ -558,7 +558,30 @@ Power grid
 
 M1 and M2 rails, M5 vertical straps over the macros' M4 pins, M6 horizontal and M7 vertical
 straps. The M7 straps of each net pass through its feed points on an 8 um pitch a net, the only
-uniform pitch that meets both lattices. On the first floorplan the straps use 22.0% of the M6
-tracks and 17.1% of the M7 tracks. A strap-level estimate of the point-fed mesh gives 8 to
-14 mV of drop at about 120 mW, against 17.5 mV allowed (2.5% of 0.7 V). This is an estimate:
-sign-off's ``ir`` check has not been run.
+uniform pitch that meets both lattices. On run r21's final database the straps use 21.9% of the
+M6 tracks and 16.9% of the M7 tracks (``strap_share.tcl``), against 30% allowed.
+
+Sign-off's ``ir`` check on run r21 feeds each net at its 54 feed points only and draws the power
+of the bench's sustained workload at TT, 123.0 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst static drop
+     - At
+     - Run
+   * - VDD
+     - 15.8 mV (2.25%)
+     - SRAM A2
+     - sign-off on r21
+   * - VSS
+     - 14.4 mV (2.06%)
+     - SRAM B0
+     - sign-off on r21
+
+Both are within the 17.5 mV allowed (2.5% of 0.7 V). Their SRAM part is an estimate: each SRAM
+draws its typical-only Liberty power plus the specification's 3 mW (256x128) or 2 mW (64x256),
+56.6 mW for the ten. Before any ``ir`` run, a strap-level estimate of the point-fed mesh on run
+r01's floorplan gave 8 to 14 mV at about 120 mW. The VDD drop measured on r21 is above that
+range and leaves 1.7 mV of the limit.

@@ -8,6 +8,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 ROUTE_THREADS ?= 14
 ECO_THREADS ?= 4
+POWER_THREADS ?= 4
 BUILD ?= build/flow
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -92,7 +93,7 @@ define clock_targets
 endef
 
 FORCE:
-.PHONY: FORCE setup synth floorplan scan global_place place cts global_route route eco final ci-flow check-floorplan flow-clean
+.PHONY: FORCE setup synth floorplan scan global_place place cts global_route route eco final layout-picture ci-flow check-floorplan check-clock power-breakdown flow-clean
 
 $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(dir $@)
@@ -151,7 +152,7 @@ $(BUILD)/5_place.odb: $(BUILD)/place.stamp
 	$(PYTHON_EXE) $(SCRIPTS)/save_image.py $(BUILD)/5_place.def $(BUILD)/5_place.png
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/clock_targets.tcl $(SCRIPTS)/sram_inputs.tcl,)
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clone_clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/clock_targets.tcl $(SCRIPTS)/sram_inputs.tcl,)
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
@@ -207,14 +208,44 @@ route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/7_final.odb
 
+# LAYOUT PICTURE
+# The README's picture is generated from a final DEF: SRAM macros, standard cell density and the M6 and M7 straps.
+# Only the DEF is a prerequisite, so that a released run's build can be drawn without remaking it:
+# make layout-picture BUILD=<that run's build/flow> PICTURE_RUN=r21 writes runs/r21_final.png.
+PICTURE_RUN ?=
+PICTURE ?= $(if $(PICTURE_RUN),runs/$(PICTURE_RUN)_final.png,$(BUILD)/reports/7_final.png)
+
+$(PICTURE): $(BUILD)/7_final.def $(SCRIPTS)/draw_layout.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(SCRIPTS)/draw_layout.py $< $@ $(if $(PICTURE_RUN),--run $(PICTURE_RUN))
+
+layout-picture: $(PICTURE)
+
 include flow/views.mk
 include flow/scan_sim.mk
+
+# POWER
+# Power at TT by group on the workload's activity, from sign-off's parasitics and activity by default. An empty SPEF
+# takes placement estimates, for a clock tree stage database. SIGNOFF_POWER (mW) adds the difference to sign-off.
+power-breakdown: DATABASE ?= $(BUILD)/7_final.odb
+power-breakdown: SPEF ?= build/signoff/bm3d_ht/parasitics/TT.spef
+power-breakdown: ACTIVITY ?= build/signoff/bm3d_ht/activity/activity.tcl
+power-breakdown: OUTPUT ?= $(BUILD)/reports/power_breakdown.txt
+power-breakdown: | $(TT_LIBS)
+	@mkdir -p $(dir $(OUTPUT))
+	CORNERS=tt NUM_THREADS=$(POWER_THREADS) DATABASE=$(DATABASE) SPEF=$(SPEF) ACTIVITY=$(ACTIVITY) OUTPUT=$(OUTPUT) \
+	  SIGNOFF_POWER=$(SIGNOFF_POWER) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/power_breakdown.tcl 2>&1 \
+	  | tee $(basename $(OUTPUT)).log
 
 # CHECKS
 ci-flow: $(BUILD)/4_global_place.odb
 	MODE=func DATABASE=$< $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow_func.log
 	MODE=shift DATABASE=$< $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_flow.tcl 2>&1 | tee $(BUILD)/logs/check_flow_shift.log
 	DATABASE=$< TECH_LEF=$(TECH_LEF) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# The tree's targets (plan, section Clock tree) on the figures after the ECO, and the hold buffers after the tree
+check-clock: $(BUILD)/7_eco.odb
+	$(PYTHON) $(SCRIPTS)/check_clock_targets.py $(BUILD)/reports 2>&1 | tee $(BUILD)/reports/clock_targets_check.txt
 
 check-floorplan: $(BUILD)/5_place.odb
 	DATABASE=$< TECH_LEF=$(TECH_LEF) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log

@@ -7,6 +7,13 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/7_final.odb"
 gds = "build/flow/7_final.gds"
 
+# POWER
+# Release 1.1's target at TT on the bench's workload (release 1.0: 123.04 mW, run r21). It is a goal of this
+# release, not a limit of the specification.
+[[goal]]
+figure = "power_mw"
+max = 115.0
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,12 +1,13 @@
 # CLOCK BALANCE
-# The tree builder puts the clock gates (with the SRAMs) on one tree and the free registers on another, and aligns the
-# gates' clock pins with the free registers, so that gated registers end a gate's delay later: 447 to 567 ps at SS on
-# run r14's tree, 80 ps between the groups. Each register leaf net of clk that ends early gets a chain of buffers
-# between its driver and its registers. The target is the median of the leaves' latest arrivals at the first pass, and
-# a leaf gets buffers only where it ends half a buffer's delay or more before it. The first pass adds one buffer to each
-# such leaf and measures the delay that a buffer added; each later pass reads the timer again and adds as many buffers
-# as that delay fits into each leaf's deficit, one at least. The buffers sit at the centre of their leaf's registers;
-# detailed placement legalizes them afterwards.
+# The tree builder puts the clock gates on one tree and the free registers on another, and aligns the gates' clock
+# pins with the free registers, so that gated registers end a gate's delay later. Each register leaf net of clk that
+# ends early gets a chain of buffers: between its driver and its registers for a free leaf, and ahead of the gate for
+# a gated one, where a buffer drives one clock pin. The target is the leaf at target_share of the leaves' latest
+# arrivals at the first pass (the median: the 80th percentile gave no narrower spread at SS in trial r23i), and a leaf
+# gets buffers only where it ends threshold ps or more before it. The first pass adds one buffer to each such leaf and
+# measures the delay that a buffer added; each later pass reads the timer again and adds as many buffers as that delay
+# fits into each leaf's deficit, one at least. The buffers sit at the centre of their loads; detailed placement
+# legalizes them afterwards.
 namespace eval clock_balance {
   variable cell BUFx4_ASAP7_75t_L
   variable passes 10
@@ -145,23 +146,31 @@ proc clock_balance::run {port {skip {}}} {
         set count [expr {max(1, int($deficit / $step))}]
       }
       dict set before [[[lindex $loads 0] getInst] getName] [list $latest $count]
+      # A gated leaf is delayed ahead of its gate, where a buffer drives one clock pin instead of the registers.
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set targets [list [$driver findITerm CLK]]
+        set net [[$driver findITerm CLK] getNet]
+      } else {
+        set targets $loads
+      }
       set pins {}
       set sum_x 0.0
       set sum_y 0.0
-      foreach iterm $loads {
+      foreach iterm $targets {
         lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         lassign [[$iterm getInst] getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
-      set x [expr {$sum_x / [llength $loads] / $dbu}]
-      set y [expr {$sum_y / [llength $loads] / $dbu}]
+      set x [expr {$sum_x / [llength $targets] / $dbu}]
+      set y [expr {$sum_y / [llength $targets] / $dbu}]
       for {set index 0} {$index < $count} {incr index} {
         set name clock_balance_${pass}_$inserted
         insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $pins -location [list $x $y] \
           -buffer_name $name -net_name ${name}_net
-        # insert_buffer may append a number to the names that it is given: the new net is read from a register.
-        set new_net [[lindex $loads 0] getNet]
+        # insert_buffer may append a number to the names that it is given: the new net is read from a load.
+        set new_net [[lindex $targets 0] getNet]
         if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
           error "clock_balance: no buffer was inserted on [$net getName]"
         }

@@ -29,6 +29,37 @@ proc clone_clock_gates::split {loads limit} {
   return [concat [split [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split [lrange $sorted $cut end] $limit]]
 }
 
+# The centre of a cluster of loads, in database units
+proc clone_clock_gates::centre {cluster} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $cluster {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  return [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+}
+
+# A copy of the gate at the centre of the cluster, on the gate's inputs, that takes over the cluster's loads
+proc clone_clock_gates::copy {gate master name cluster} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block $master $name]
+  $copy setLocation {*}[centre $cluster]
+  $copy setPlacementStatus PLACED
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "${name}_gclk"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach load $cluster {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $copy
+}
+
 proc clone_clock_gates::run {} {
   variable clone_loads
   variable master
@@ -53,34 +84,12 @@ proc clone_clock_gates::run {} {
     set clusters [split $loads $clone_loads]
     set index 0
     foreach cluster $clusters {
-      set sum_x 0
-      set sum_y 0
-      foreach load $cluster {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      set x [expr {$sum_x / [llength $cluster]}]
-      set y [expr {$sum_y / [llength $cluster]}]
       if {$index == 0} {
-        $gate setLocation $x $y
+        $gate setLocation {*}[centre $cluster]
         incr index
         continue
       }
-      set name "[$gate getName]_copy_$index"
-      set copy [odb::dbInst_create $block $gate_master $name]
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "${name}_gclk"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach load $cluster {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
+      copy $gate $gate_master "[$gate getName]_copy_$index" $cluster
       incr index
       incr copies
     }

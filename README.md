@@ -8,13 +8,14 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![routed layout, M2 to M7, run r18](runs/r18_routed.png)
+![final layout of release 1.0, run r21](runs/r21_final.png)
 
-(The picture was drawn from run r18's final DEF. Drawn again the same way from run r21's final
-DEF, it is byte for byte the same file: r21 differs from r18 only in the three cells that its
-fill stage swapped to SLVT, which change no wire.)
+The picture is generated from run r21's final DEF by `flow/scripts/draw_layout.py`
+(`make layout-picture`): the ten SRAM macros (gold), the share of area that standard cells
+cover (green, fill and tap cells left out) and the VDD and VSS straps on M6 and M7 (red and
+blue). Signal routing is left out.
 
-The block is **signed off**. Run r21 (`runs/r21_one_piece.rst`) was `make signoff` in one piece
+Release 1.0 is **signed off**. Run r21 (`runs/r21_one_piece.rst`) was `make signoff` in one piece
 from a clean checkout of commit 3f77fad: SIGNOFF PASS at `bm3d_ht` with 27 checks passed and 7
 not applicable (lock, in a clone outside the project folder; frozen, antenna, rebuilt, levels,
 faults and record, which have nothing to judge), and every own check passed (utilization
@@ -23,18 +24,25 @@ faults and record, which have nothing to judge), and every own check passed (uti
 Setup is met at SS by 5.5 ps after the fill stage's SLVT swaps (commit 3b0835f), hold at every
 corner (+2.1 ps at FF).
 
-**Release 1.0 is commit 3f77fad** (tag `v1.0`), the commit that r21 built. `signoff run
-signoff/bm3d_ht.toml --release` on r21's final database, from a clean clone of that commit beside
-the project folder (so that `lock` is judged), gave on 2026-12-26 at 11:40 UTC:
+## Releases
+
+A release is named by the commit that its run built. The repository holds no tags.
+
+| Release | Commit | Run | Verdict | Date | What changed |
+|---|---|---|---|---|---|
+| 1.0 | 3f77fad | r21: `make signoff` in one piece from a clean checkout; `signoff run --release` on its final database, from a clean clone beside the project folder | SIGNOFF PASS (`make signoff`: 27 passed, 7 not applicable, every own check passes; `--release`: 29 passed, 5 not applicable) | 2026-12-26 | first signed-off design |
+| 1.1 | not released | | | | clock power recovery: the clock tree rebuilt for power and for the plan's tree targets (in work, see Status) |
+
+The release run of 1.0 gave, at 11:40 UTC:
 
 ```
 SIGNOFF PASS bm3d_ht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-(`runs/r21_one_piece.rst`, section Release runs). Commits after 3f77fad change only records and
-documents. Three earlier release attempts had no verdict: two, run beside flow runs, were
-stopped by the kernel's out-of-memory killer, and one by the end of a machine session. The
-release run must run alone (about 95 minutes).
+(`runs/r21_one_piece.rst`, section Release runs). Commits after 3f77fad change only records,
+documents and, for release 1.1, the flow. Three earlier release attempts had no verdict: two, run
+beside flow runs, were stopped by the kernel's out-of-memory killer, and one by the end of a
+machine session. The release run must run alone (about 95 minutes).
 
 Runs r19 and r20 were stopped before their sign-off: r19 when a machine session ended, r20
 because the commit it was cloned from listed setup in `signoff/pending` again, and sign-off
