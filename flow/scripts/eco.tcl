@@ -40,7 +40,7 @@ global_route -start_incremental
 # Sign-off holds clock-pin slew at TT to 60 ps. The TT session before this one lists each clock driver whose pins are
 # over CLOCK_SLEW_TT; each is upsized by one step.
 set upsize {BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12 BUFx10 BUFx12
-  BUFx12 BUFx16f BUFx12f BUFx16f ICGx1 ICGx3 ICGx2 ICGx4 ICGx3 ICGx5 ICGx4 ICGx6 ICGx5 ICGx8DC}
+  BUFx12 BUFx16f BUFx12f BUFx16f ICGx1 ICGx3 ICGx2 ICGx4 ICGx3 ICGx5 ICGx4 ICGx6p67DC ICGx5 ICGx8DC ICGx6p67DC ICGx8DC}
 set handle [open $build/reports/clock_slew_route_tt.txt]
 set drivers [split [string trim [read $handle]] "\n"]
 close $handle
@@ -54,6 +54,9 @@ foreach line $drivers {
     continue
   }
   set larger [dict get $upsize $size]$suffix
+  if {[$db findMaster $larger] eq "NULL"} {
+    error "no cell $larger for $name"
+  }
   puts [format "  %s %s -> %s (%.1f ps at TT)" $name $master $larger $slew]
   $inst swapMaster [$db findMaster $larger]
 }
