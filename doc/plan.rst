@@ -509,16 +509,25 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock gate is split into copies that drive at most 16 registers placed together, so every
-gate sits at the bottom of the tree as one of its sinks. The free registers' leaves are then
-delayed to the median leaf, the scan chains are reordered so that a shift step changes leaf
-only once a leaf, and each SRAM clock pin moves up the tree until the SRAM is clocked ahead of
-the registers that drive its inputs. Below each gate copy the tree builder builds levels of its
-root buffer, BUFx12, though a copy drives 16 registers at most: on run r17 these 5,082 buffers
-took 1,186 um2, 1.4% of the core, most of them driving two buffers or a few registers. Each is
-made a BUFx4 right after the tree is built, or a BUFx8 where it drives more than 8 pins, before
-the leaves are balanced. ``flow/scripts/clock_targets.tcl`` reports the figures
-below for each clock at SS, TT and FF, one corner a session, after the tree, after routing and
-after the ECO stage.
+gate sits at the bottom of the tree as one of its sinks. From release 1.1 on, a copy drives its
+registers alone: the tree builder is told to leave the copies' output nets, where it had built a
+root buffer and two sink buffers under every copy (5,481 buffers and 10.2 mW of release 1.0's
+123.0 mW, run r22). Each copy is sized ICGx1 to ICGx5 by its load, estimated at 0.5 fF a pin and
+0.2 fF per micron of the half perimeter of its registers' box, 3 fF for each step of drive, so
+that every copy delays its registers about equally. A copy whose registers spread beyond an
+ICGx5's load is split again at the tree stage. The tree builder's dummy loads are left out.
+
+The free registers' leaves and the gated leaves that end early are then delayed to the median
+leaf, a gated leaf by buffers ahead of its gate, where a buffer drives one clock pin. The scan
+chains are reordered so that a shift step changes leaf only once a leaf. The SRAM clock pins are
+left out of the tree, and each SRAM gets a BUFx8 of its own beside its clock pin, fed from a
+tree net within 100 um that ends early enough for the SRAM to lead its earliest input register
+by 65 ps at SS. Up to release 1.0 the SRAM pins were moved up the tree instead, onto trunk nets,
+with up to 69 ps of slew at TT after the ECO (run r21). Trials r23a to r23k
+(``runs/r23_clock_tree_trials.rst``) chose this structure. ``flow/scripts/clock_targets.tcl``
+reports the figures below for each clock at SS, TT and FF, one corner a session, after the tree,
+after routing and after the ECO stage, and ``flow/scripts/check_clock_targets.py`` holds the
+figures after the ECO to the targets in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -545,9 +554,10 @@ after the ECO stage.
      - at least 25 ps at FF
      - The SRAM's inputs hold for 50 ps at every corner (typical-only model), and an input
        register's clock-to-output and wire give about 30 ps at FF.
-   * - Clock-pin slew
+   * - Clock-pin slew, registers and SRAMs
      - at most 60 ps at TT
-     - Sign-off's limit. The ECO stage repairs to 55 ps, which leaves 5 ps for the new routes.
+     - Sign-off's limit, which it applies to register pins. The ECO stage repairs to 55 ps, which
+       leaves 5 ps for the new routes.
    * - Hold buffers after the tree
      - at most 5,000
      - The count shows whether the tree is fixed. Run r11 needed 18,546 after the tree and

@@ -182,28 +182,36 @@ foreach inst $srams {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lappend taps [list $inst $buffer]
+  lappend taps [list $inst $buffer 60.0]
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
   sta::worst_slack -max
   set nets [tree_nets]
   set moved 0
+  set next {}
   foreach tap $taps {
-    lassign $tap inst buffer
+    lassign $tap inst buffer delay
     set input [$buffer findITerm A]
     set sram [clock_balance::arrival [$inst findITerm clk]]
     set lead [expr {[earliest_input $inst] - $sram}]
-    set delay [expr {$sram - [clock_balance::arrival [[$input getNet] getFirstOutput]]}]
-    puts [format "sram clock pass %d: %s leads by %.1f ps at SS, tap %.1f ps from %s" $pass [$inst getName] $lead $delay \
+    set measured [expr {$sram - [clock_balance::arrival [[$input getNet] getFirstOutput]]}]
+    puts [format "sram clock pass %d: %s leads by %.1f ps at SS, tap %.1f ps from %s" $pass [$inst getName] $lead $measured \
       [[$input getNet] getName]]
-    set feed [choose_feed $nets $inst $delay]
-    if {$feed ne [$input getNet]} {
-      $input disconnect
-      $input connect $feed
-      incr moved
+    # The largest delay seen so far, so that a tap only moves to earlier nets: on run r24 a tap that followed each
+    # measurement went back and forth between two nets and ended 44 ps ahead at SS.
+    set delay [expr {max($delay, $measured)}]
+    if {$lead < $sram_lead} {
+      set feed [choose_feed $nets $inst $delay]
+      if {$feed ne [$input getNet]} {
+        $input disconnect
+        $input connect $feed
+        incr moved
+      }
     }
+    lappend next [list $inst $buffer $delay]
   }
+  set taps $next
   if {!$moved} break
 }
 

@@ -13,6 +13,26 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 vt_swap_setup ss $::env(VT_SWAP_MARGIN) $::env(ECO_HOLD_MARGIN)
 report_corners "after threshold voltage swaps"
 
+# HOLD BY THRESHOLD VOLTAGE
+# The same route left hold at FF at +2.1 ps on run r21, on patch inputs, where release 1.1 wants 5 ps for a chip that
+# times the block flat. Paths under VT_HOLD_MARGIN at FF get slower cells where setup at SS keeps VT_SWAP_MARGIN.
+# With three corners loaded, the SDC's reference register for the port budgets arrives 5.2 ps later at FF than the one
+# that it picks with FF alone, and sign-off's own extraction read 3.5 ps less again (r21, patch_x[4]). The clock pins
+# of the input port registers therefore take PORT_HOLD_EXTRA ps of hold uncertainty over the SDC's 8 ps here.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers::depth 16
+set port_pins {}
+foreach pair [port_registers::find {patch_* pix_* apb_*}] {
+  lassign $pair port register
+  if {[[[ord::get_db_block] findBTerm $port] getIoType] eq "INPUT"} {
+    lappend port_pins [sta::find_pin $register/CLK]
+  }
+}
+puts "port hold: [llength $port_pins] input port registers"
+set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_EXTRA)}] $port_pins
+vt_swap_hold ff $::env(VT_HOLD_MARGIN) ss $::env(VT_SWAP_MARGIN)
+report_corners "after hold swaps"
+
 # FILL
 # Every gap in the rows gets a filler, the wider one where it fits; decaps are left out.
 # Each Vt has its own fillers, since a gap takes the implant of the cells beside it.

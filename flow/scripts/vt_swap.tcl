@@ -31,10 +31,10 @@ proc vt_swap_report {args} {
   return $text
 }
 
-# {endpoint slack} of every endpoint under the margin
-proc vt_swap_endpoints {corner margin} {
+# {endpoint slack} of every endpoint under the margin, for setup (max) or hold (min)
+proc vt_swap_endpoints {corner margin {path_delay max}} {
   set ends {}
-  set text [vt_swap_report -path_delay max -corner $corner -slack_max $margin -group_path_count 1000 \
+  set text [vt_swap_report -path_delay $path_delay -corner $corner -slack_max $margin -group_path_count 1000 \
     -endpoint_path_count 1 -format end]
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+) \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> endpoint slack]} {
@@ -44,9 +44,9 @@ proc vt_swap_endpoints {corner margin} {
   return $ends
 }
 
-# {slack {{instance delay} ...}} of the worst path to an endpoint
-proc vt_swap_path {corner endpoint} {
-  set text [vt_swap_report -path_delay max -corner $corner -to [sta::find_pin $endpoint] -format full]
+# {slack {{instance delay} ...}} of the worst path to an endpoint, for setup (max) or hold (min)
+proc vt_swap_path {corner endpoint {path_delay max}} {
+  set text [vt_swap_report -path_delay $path_delay -corner $corner -to [sta::find_pin $endpoint] -format full]
   set stages {}
   set slack ""
   set started 0
@@ -68,23 +68,58 @@ proc vt_swap_path {corner endpoint} {
   return [list $slack $stages]
 }
 
-proc vt_swap_setup {corner margin hold_margin} {
+# HOLD BY THRESHOLD VOLTAGE ON THE ROUTED DATABASE
+# The mirror of the setup swaps: on each endpoint under the hold margin at the fast corner, the slowest SLVT or LVT
+# data stage of its worst hold path moves one step slower (SLVT to LVT, LVT to RVT), which again changes no wire. A swap is
+# undone when the endpoint gains nothing, when the worst hold slack at any corner falls, or when the worst setup slack
+# at the slow corner falls below the lower of its value before and the setup margin.
+proc vt_swap_slower {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$slower eq "NULL"} {
+    return ""
+  }
+  return $slower
+}
+
+# A data stage: neither a register nor a cell of the clock network, whose delay moves other paths too
+proc vt_swap_data_stage {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# One swap a step on the worst path of the first endpoint under the margin that still has a stage to try; check is
+# setup (faster cells at the slow corner) or hold (slower data cells at the fast corner). Each swap is kept only where the
+# endpoint gains and the other check keeps its margin.
+proc vt_swap_run {check corner margin setup_corner setup_margin hold_margin} {
   set block [ord::get_db_block]
+  set path_delay [expr {$check eq "setup" ? "max" : "min"}]
   set swapped 0
   set tried {}
-  for {set step 0} {$step < 200} {incr step} {
+  for {set step 0} {$step < 400} {incr step} {
     set done 1
-    foreach pair [vt_swap_endpoints $corner $margin] {
+    foreach pair [vt_swap_endpoints $corner $margin $path_delay] {
       set endpoint [lindex $pair 0]
-      lassign [vt_swap_path $corner $endpoint] before stages
+      lassign [vt_swap_path $corner $endpoint $path_delay] before stages
 
-      # Slowest stage with an SLVT twin that was not tried on this endpoint
+      # Slowest stage with a twin whose swap was not undone on this endpoint. A kept hold swap may go one step further.
       set best ""
       set best_delay 0
       foreach stage $stages {
         lassign $stage name delay
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [dict exists $tried "$endpoint $name"] || [vt_swap_faster [$inst getMaster]] eq ""} continue
+        if {$inst eq "NULL" || [dict exists $tried "$endpoint $name"]} continue
+        if {$check eq "setup" && [vt_swap_faster [$inst getMaster]] eq ""} continue
+        if {$check eq "hold" && ([vt_swap_slower [$inst getMaster]] eq "" || ![vt_swap_data_stage $inst])} continue
         if {$delay > $best_delay} {
           set best $inst
           set best_delay $delay
@@ -92,28 +127,37 @@ proc vt_swap_setup {corner margin hold_margin} {
       }
       if {$best eq ""} continue
       set done 0
-      dict set tried "$endpoint [$best getName]" 1
 
-      set setup_before [sta::worst_slack -corner $corner -max]
+      set setup_before [sta::worst_slack -corner $setup_corner -max]
       set hold_before [vt_swap_worst_hold]
       set master [$best getMaster]
-      $best swapMaster [vt_swap_faster $master]
-      set after [lindex [vt_swap_path $corner $endpoint] 0]
-      set setup_after [sta::worst_slack -corner $corner -max]
+      $best swapMaster [expr {$check eq "setup" ? [vt_swap_faster $master] : [vt_swap_slower $master]}]
+      set after [lindex [vt_swap_path $corner $endpoint $path_delay] 0]
+      set setup_after [sta::worst_slack -corner $setup_corner -max]
       set hold_after [vt_swap_worst_hold]
-      if {$after <= $before || $setup_after < min($setup_before, $margin) || $hold_after < min($hold_before, $hold_margin)} {
+      if {$after <= $before || $setup_after < min($setup_before, $setup_margin) || $hold_after < min($hold_before, $hold_margin)} {
         $best swapMaster $master
-        puts [format "vt swap: %s undone (%s: %.1f -> %.1f ps, hold %.1f -> %.1f ps)" [$best getName] $endpoint $before $after \
-          $hold_before $hold_after]
+        dict set tried "$endpoint [$best getName]" 1
+        puts [format "vt swap %s: %s undone (%s: %.1f -> %.1f ps, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps)" $check \
+          [$best getName] $endpoint $before $after $setup_before $setup_after $hold_before $hold_after]
       } else {
         incr swapped
-        puts [format "vt swap: %s %s -> %s (%s: %.1f -> %.1f ps)" [$best getName] [$master getName] \
+        puts [format "vt swap %s: %s %s -> %s (%s: %.1f -> %.1f ps)" $check [$best getName] [$master getName] \
           [[$best getMaster] getName] $endpoint $before $after]
       }
       break
     }
     if {$done} break
   }
-  puts "vt swap: $swapped cells swapped"
+  puts "vt swap $check: $swapped cells swapped"
   return $swapped
+}
+
+proc vt_swap_setup {corner margin hold_margin} {
+  return [vt_swap_run setup $corner $margin $corner $margin $hold_margin]
+}
+
+# Hold swaps never lower the worst hold slack, whatever its value.
+proc vt_swap_hold {corner margin setup_corner setup_margin} {
+  return [vt_swap_run hold $corner $margin $setup_corner $setup_margin -1e9]
 }
