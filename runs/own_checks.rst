@@ -105,3 +105,22 @@ without the two output delays of ``scan_out[3]``:
    exit 1 Each mutant proof harness of
 ``tests/mutants/prove_mutants.py`` rejects a mutant that differs at the ports (``--list`` names
 them); the proofs are listed in the README.
+
+The clock tree targets (``check_clock_targets.py``, ``make check-clock``, part of ``make
+signoff``'s own checks from commit bbf52b2) read the figures of ``clock_targets.tcl`` after the
+ECO at SS, TT and FF and the hold buffer count after the tree. On run r21's reports, whose tree
+misses the plan's targets, it fails:
+
+.. code-block:: text
+
+   MISS clk register arrival spread, SS: 61.6 (target <= 35, 1 read from eco_ss)
+   MISS clk register arrival spread, FF: 36.0 (target <= 22, 1 read from eco_ff)
+   MISS slowest clock gate lead, SS: 140.7 (target <= 100, 1 read from eco_ss)
+   MISS SRAM lead over its earliest input register, FF: 17.2 (target >= 25, 10 read from eco_ff)
+   MISS SRAM clock-pin slew, TT: 69.0 (target <= 60, 1 read from eco_tt)
+   MISS hold buffers after the tree: 5464.0 (target <= 5000, 1 read from cts_ss)
+   CLOCK TARGETS FAIL: 6 of 9 missed
+
+On a folder without the reports, each of the nine lines reads ``MISS ...: cannot read`` and it
+fails with ``CLOCK TARGETS FAIL: 9 of 9 missed``. The power breakdown's failures on bad inputs
+are in ``runs/r22_power_breakdown.rst``.
