@@ -138,4 +138,48 @@ What we took from them:
   pins moved onto trunk nets. The feed must be near: a tap fed from across the die takes up to
   250 ps of wire.
 
-The tree of r23k, with the SRAM lead at 65 ps, went into the one-piece run r24.
+The tree of r23k, with the SRAM lead at 65 ps, went into the one-piece run r24 (commit fc9159d).
+Its tree stage left SRAM A3 only 44 ps ahead at SS and 15 ps at FF: the last pass of the taps
+moved A3's feed to a later net, chasing the latest net early enough, and nothing measured it
+again. Two more trials ran beside r24, at low priority:
+
+- r23l: the taps move only when an SRAM leads by less than 65 ps at SS, and only to earlier
+  nets, taking the largest tap delay measured so far (commit 89f5cd8).
+- r23m: r23l with one tree for gates and free registers (``-no_insertion_delay``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Hold buffers after the tree
+     - Spread SS / FF (ps)
+     - Slowest gate lead SS (ps)
+     - SRAM leads SS (ps)
+     - SRAM leads FF (ps)
+     - Balance buffers
+   * - r24's tree stage
+     - 3,146
+     - 65.7 / 43.8
+     - 75.1
+     - 44.2 to 103.4
+     - 15.4 to 53.2
+     - 166
+   * - r23l
+     - 2,925
+     - 52.4 / 38.8
+     - 75.1
+     - 68.1 to 98.8
+     - 34.0 to 51.0
+     - 166
+   * - r23m
+     - 4,453
+     - 188.1 / 104.4
+     - 94.4
+     - 65.2 to 429.1
+     - 28.6 to 279.1
+     - 1,975
+
+r23l meets the SRAM lead at every corner at the tree stage. One tree (r23m) is far worse: its
+leaves mix gates and free registers, so the balance delayed 1,975 leaves and the spread tripled,
+and with the gates' tree gone the nearest early net for two SRAMs was near the root (over 390 ps
+ahead at SS).
