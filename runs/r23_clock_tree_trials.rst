@@ -183,3 +183,11 @@ r23l meets the SRAM lead at every corner at the tree stage. One tree (r23m) is f
 leaves mix gates and free registers, so the balance delayed 1,975 leaves and the spread tripled,
 and with the gates' tree gone the nearest early net for two SRAMs was near the root (over 390 ps
 ahead at SS).
+
+Run r24's routes took up to 15 ps of SRAM lead at FF between the tree stage and the ECO (A0 from
+39.3 to 24.0 ps, B0 and C0 by 13 ps), so r23l's least lead of 34 ps at FF may end near 20 ps after
+routing. A last trial, r23n, asked for 80 ps at SS: no net within 100 um ended early enough for
+C0, whose tap then took the nearest early net, one near the root, and led by 290 ps at SS. It was
+stopped at the tree stage to leave the machine to r24's sign-off. The fallback needs a bound (the
+latest early net within a wider radius, not the nearest one) before the lead is raised; the
+flow keeps 65 ps.
