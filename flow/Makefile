@@ -64,12 +64,14 @@ VT_SWAP_MARGIN ?= 3
 VT_HOLD_MARGIN ?= 7
 # Hold uncertainty in ps added at the input port registers for those swaps (finish.tcl)
 PORT_HOLD_EXTRA ?= 9
+# Slew margin in percent of the swaps to SLVT on the final routes (finish.tcl)
+VT_SLEW_MARGIN ?= 5
 # The frozen outline (plan, section Outline)
 DIE_WIDTH ?= 237.654
 DIE_HEIGHT ?= 356.400
 
 export NUM_THREADS BUILD RTL_FILES GROWTH ABC_DELAY PLATFORM SDC_FUNC SDC_SHIFT PLACE_DENSITY DIE_WIDTH DIE_HEIGHT
-export CLOCK_SLEW_TT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN VT_SWAP_MARGIN VT_HOLD_MARGIN PORT_HOLD_EXTRA
+export CLOCK_SLEW_TT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN VT_SWAP_MARGIN VT_HOLD_MARGIN PORT_HOLD_EXTRA VT_SLEW_MARGIN
 export SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS TECH_LEF SEQ_LIB
 export SYNTH_LIBS := $(ABC_LIBS)
 export CELL_LIBS := $(SS_LIBS)
@@ -198,7 +200,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco_route.stamp | $(TT_LIBS)
 	$(call clock_targets,$(BUILD)/7_eco.odb,$(BUILD)/7_eco.spef,eco)
 
 $(BUILD)/finish.stamp: $(BUILD)/7_eco.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(SDC_FUNC) $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/port_registers.tcl,$(VT_SWAP_MARGIN) $(VT_HOLD_MARGIN) $(PORT_HOLD_EXTRA) $(ECO_HOLD_MARGIN) $(TT_LIBS))
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(SDC_FUNC) $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/port_registers.tcl,$(VT_SWAP_MARGIN) $(VT_HOLD_MARGIN) $(PORT_HOLD_EXTRA) $(VT_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(TT_LIBS))
 
 $(BUILD)/7_final.odb: $(BUILD)/finish.stamp | $(TT_LIBS)
 	CORNERS="ss tt ff" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/7_final.log

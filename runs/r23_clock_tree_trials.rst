@@ -191,3 +191,10 @@ C0, whose tap then took the nearest early net, one near the root, and led by 290
 stopped at the tree stage to leave the machine to r24's sign-off. The fallback needs a bound (the
 latest early net within a wider radius, not the nearest one) before the lead is raised; the
 flow keeps 65 ps.
+
+A bound of that kind was tried at 65 ps in r23o: the latest early net within 100 um, else within
+150, 200, 300 or 400 um. With it, SRAM A2 took a feed 132 ps of tap away and led by only 20.2 ps
+at FF, and the spread widened to 64.0 / 44.3 ps (r23l: 34.0 ps and 52.4 / 38.8 ps), so the flow
+keeps r23l's taps. r23o also balanced the input port registers to 25 ps ahead of the balance
+target; that moved none of them, since at the tree stage they led the mean by 36 ps only, and run
+r24's routes added 18 ps to that lead (see ``runs/r24_one_piece.rst``).

@@ -13,6 +13,7 @@ namespace eval clock_balance {
   variable passes 10
   variable threshold 15.0
   variable target_share 0.5
+  variable port_lead 10.0
 }
 
 # The clock port that a net descends from, through buffers, inverters and clock gates; "" for none
@@ -76,9 +77,10 @@ proc clock_balance::arrival {iterm} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# Leaves that hold a register named in skip get no buffers.
+# Leaves that hold a register named in skip are balanced to port_lead ahead of the target.
 proc clock_balance::run {port {skip {}}} {
   variable cell
+  variable port_lead
   variable passes
   variable threshold
   variable target_share
@@ -132,14 +134,13 @@ proc clock_balance::run {port {skip {}}} {
     foreach leaf $leaves {
       lassign $leaf net loads latest
       set deficit [expr {$target - $latest}]
-      if {$deficit < $threshold} continue
-      set held 0
       foreach iterm $loads {
         if {[dict exists $skip [[$iterm getInst] getName]]} {
-          set held 1
+          set deficit [expr {$target - $port_lead - $latest}]
+          break
         }
       }
-      if {$held} continue
+      if {$deficit < $threshold} continue
       # One buffer at the first pass; then as many as the measured step fits into the deficit, one at least.
       set count 1
       if {$step ne ""} {

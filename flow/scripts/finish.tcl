@@ -33,6 +33,13 @@ set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_EXTRA)}] $port_pins
 vt_swap_hold ff $::env(VT_HOLD_MARGIN) ss $::env(VT_SWAP_MARGIN)
 report_corners "after hold swaps"
 
+# SLEW BY THRESHOLD VOLTAGE
+# Run r24's ECO route left 5 pins at SS over the kit's 320 ps, up to 345 ps, on register outputs that its repair had
+# left with 20% in hand. Drivers of pins over the limit less VT_SLEW_MARGIN percent become SLVT where hold keeps its
+# margin.
+vt_swap_slew ss $::env(VT_SLEW_MARGIN) 320.0 $::env(VT_HOLD_MARGIN)
+report_corners "after slew swaps"
+
 # FILL
 # Every gap in the rows gets a filler, the wider one where it fits; decaps are left out.
 # Each Vt has its own fillers, since a gap takes the implant of the cells beside it.

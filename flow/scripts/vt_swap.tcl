@@ -161,3 +161,53 @@ proc vt_swap_setup {corner margin hold_margin} {
 proc vt_swap_hold {corner margin setup_corner setup_margin} {
   return [vt_swap_run hold $corner $margin $setup_corner $setup_margin -1e9]
 }
+
+# SLEW BY THRESHOLD VOLTAGE ON THE ROUTED DATABASE
+# A pin over the slew limit less the margin at the slow corner gets its driver swapped for the SLVT twin, whose output
+# edges are faster on the same wire. A swap is undone where the pin's slew does not fall or the worst hold slack at any
+# corner falls below the lower of its value before and the hold margin. The limit is tightened in this session only,
+# which writes no SDC.
+proc vt_swap_slew {corner margin_percent limit_ps hold_margin} {
+  set block [ord::get_db_block]
+  set_max_transition [expr {$limit_ps * (1.0 - $margin_percent / 100.0)}] [current_design]
+  set pins {}
+  foreach line [split [vt_swap_report_slew $corner] "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin slew]} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  set swapped 0
+  foreach entry $pins {
+    lassign $entry pin before
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    set faster [vt_swap_faster [$driver getMaster]]
+    if {$faster eq ""} {
+      puts "vt swap slew: $pin ($before ps) driven by [$driver getName], [[$driver getMaster] getName], no faster twin"
+      continue
+    }
+    set hold_before [vt_swap_worst_hold]
+    set master [$driver getMaster]
+    $driver swapMaster $faster
+    sta::worst_slack -corner $corner -max
+    set after [get_property [get_pins $pin] slew_max]
+    set hold_after [vt_swap_worst_hold]
+    if {$after >= $before || $hold_after < min($hold_before, $hold_margin)} {
+      $driver swapMaster $master
+      puts [format "vt swap slew: %s undone (%s: %.1f -> %.1f ps, hold %.1f -> %.1f ps)" [$driver getName] $pin $before $after \
+        $hold_before $hold_after]
+    } else {
+      incr swapped
+      puts [format "vt swap slew: %s %s -> %s (%s: %.1f -> %.1f ps)" [$driver getName] [$master getName] [$faster getName] \
+        $pin $before $after]
+    }
+  }
+  puts "vt swap slew: $swapped cells swapped, [llength $pins] pins over [expr {$limit_ps * (1.0 - $margin_percent / 100.0)}] ps"
+  return $swapped
+}
+
+proc vt_swap_report_slew {corner} {
+  tee -variable text -quiet [list report_check_types -max_slew -violators -scenes $corner -digits 1]
+  return $text
+}

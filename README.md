@@ -133,7 +133,7 @@ Done:
   on r21's database gave SIGNOFF PASS. Setup at SS, the last class open on r18 (-7.1 ps on 2
   endpoints), is met by the SLVT swaps before fill (+5.5 ps).
 
-Open:
+Open for release 1.0 (run r21), each addressed in release 1.1 below:
 
 - Clock tree targets missed (r21 after the ECO, equal to r18's): the spread of register
   arrivals (61.6 ps at SS, 36.0 ps at FF between the 1st and 99th percentile, against 35 and
@@ -143,6 +143,75 @@ Open:
 - Hold at FF is met by 2.1 ps, a thin margin. A chip that times the block flat with its own
   derates or uncertainty may read hold misses inside the block that the Liberty views do not
   show (integration notes, section What was not checked).
+
+### Release 1.1: clock power recovery (in work, not released)
+
+Release 1.1 keeps 1.0's RTL, outline, pins, grid, limits and bench (the bench and its cases
+are locked, and `signoff lock` passes). Its targets: SIGNOFF PASS with every own check, power at
+TT on the workload at most 115 mW (a goal on `power_mw` in `signoff/bm3d_ht.toml`), the plan's
+tree targets at every corner with the SRAM clock pins inside the slew target
+(`flow/scripts/check_clock_targets.py` in `make signoff`'s own checks), and hold at FF of at
+least 5 ps in both modes.
+
+Done so far:
+
+- Power of release 1.0 by group (`flow/scripts/power_breakdown.tcl`, `make power-breakdown`,
+  run r22): the clock network took 26.2 mW of 123.0 mW, 10.2 mW of it in the 5,481 buffers
+  below the clock gate copies and 2.7 mW in the tree builder's dummy loads; enable rates of
+  every gate on the workload (`runs/r22_power_breakdown.rst`). `make signoff` now ends its
+  sign-off part with this breakdown.
+- The tree rebuilt from that table (trials r23a to r23n, `runs/r23_clock_tree_trials.rst`;
+  the plan, section Clock tree): gate copies drive their registers alone, sized ICGx1 to ICGx5 by
+  their load and split where the registers spread too far; no dummy loads; each SRAM clocked by
+  a BUFx8 tap beside its pin from a nearby tree net; balance buffers of gated leaves ahead of the
+  gate. At the tree stage: 112.7 mW against 123.5 mW for release 1.0's tree, 3,146 hold buffers
+  after the tree against 5,464, the slowest gate leading by 75 ps against 143 ps.
+- Hold swaps on the final routes (`vt_swap_hold`, commit 89f5cd8, run r25): on release 1.0's
+  routes, sign-off's hold at FF went from +2.1 to +7.4 ps with setup at SS unchanged.
+
+Run r24 is `make signoff` in one piece from a clean checkout of commit fc9159d, the rebuilt tree
+without r25's hold swaps and without r23l's tap fix (`runs/r24_one_piece.rst`).
+
+Its sign-off gave **SIGNOFF FAIL**, with 25 checks passed and two failed (21:24 UTC):
+
+| Target of release 1.1 | Release 1.0 (r21, commit 3f77fad) | r24 (commit fc9159d) |
+|---|---|---|
+| SIGNOFF PASS, every own check | SIGNOFF PASS, all pass | SIGNOFF FAIL: `electrical` (5 pins at SS up to 345 ps against 320, on two register outputs) and `clocks` (patch input registers 54.0 ps before the mean at SS, against 47.2) |
+| Power at TT on the workload, at most 115 mW (sign-off `power_mw`, goal met) | 123.04 mW | **112.32 mW** (SRAMs 56.6 mW as before, an estimate) |
+| Hold at FF, both modes, at least 5 ps | +2.1 ps | **+5.4 ps** |
+| Setup at SS | +5.5 ps | +1.1 ps |
+| Clock-pin slew at TT, registers / SRAMs, at most 60 ps | 46.9 / 69.0 ps | 55.2 / 27.3 ps |
+| Insertion delay, mean at SS, at most 560 ps | 515.2 ps | 474.6 ps |
+| Register arrival spread SS / FF, at most 35 / 22 ps | 61.6 / 36.0 ps | 72.3 / 45.4 ps (missed) |
+| Slowest gate lead at SS, at most 100 ps | 140.7 ps | 65.3 ps |
+| Least SRAM lead at FF, at least 25 ps | 17.2 ps | 8.3 ps at SRAM A3 (missed) |
+| Hold buffers after the tree, at most 5,000 | 5,464 (7,200 in all) | 3,146 (4,860 in all) |
+| Cell area (sign-off) | 26,997 um2 | 25,913 um2 |
+
+Tree figures are the flow's after the ECO (`clock_targets.tcl`). The own checks of r24 are in
+`runs/r24_one_piece.rst`.
+
+Open for release 1.1:
+
+- SIGNOFF PASS in one piece. Commit FIXCOMMIT answers both of r24's failures, and neither
+  answer has been through a one-piece run: SLVT swaps of the drivers of pins over the slew limit
+  in the fill stage (on r24's ECO database they fixed exactly the five pins), and the input port
+  registers balanced to 10 ps ahead of the balance target (only the tree stage was run, at
+  25 ps, where it moved nothing).
+- The SRAM lead at FF (8.3 ps on r24): taps that move only to earlier nets (commit 89f5cd8,
+  trial r23l) give every SRAM 34 ps or more at FF at the tree stage; r24's routes took up to
+  15 ps of lead, so it may still end under 25 ps.
+- The spread of register arrivals (72.3 / 45.4 ps at SS / FF on r24, 61.6 / 36.0 on release 1.0,
+  against 35 / 22): three different trees have missed it (release 1.0's, r23h's with one gate
+  size, r24's). Its cause is the tree builder's tree of the gates, whose leaf buffers drive four
+  gates up to 168 um apart; dummy loads narrow it by about 9 ps at SS for 0.9 mW (r23i against
+  r23j), and tighter gate clusters and one tree made timing or the spread worse (r23d, r23f,
+  r23m). Not yet tried: a tree of our own for the gates, and the clock trunk on M6 and M7.
+- Setup at SS passed by 1.1 ps on r24, with the flow's own extraction reading 3 ps or more.
+- The hold swaps at the fill stage (run r25: +7.4 ps at FF on release 1.0's routes) have not run
+  in a one-piece run either; r24 met 5 ps without them.
+- A one-piece `make signoff` with SIGNOFF PASS, then `signoff run --release` alone on the
+  machine, before release 1.1 can be named.
 
 ## Known weaknesses
 
@@ -168,14 +237,21 @@ Open:
   frame whose first group is not at the top) can make the block send wrong rows or stall.
 - The four-state run reads the kit's fakeram_256x128 model through a filter that drops one
   specify line that Icarus cannot parse.
-- The clock tree builder puts the clock gates and SRAMs on one tree and the free registers on
-  another, and aligns the gates' clock pins with the free registers, so gated registers end a
-  gate's delay (about 85 ps at SS) later. `clock_balance.tcl` delays the free leaves to the
-  median, measured at SS; the spread of register arrivals stays over the plan's target (61.6 ps
-  at SS and 36.0 ps at FF between the 1st and 99th percentile after the ECO on r18).
-- The SRAM clock pins are moved up the tree by script until each SRAM leads its input registers
-  by 45 ps at SS. The pins then hang on trunk nets, and their own slew is up to 88 ps at SS (the
-  sign-off clock-pin check counts register pins only).
+- The clock tree builder puts the clock gates on one tree and the free registers on another,
+  and aligns the gates' clock pins with the free registers, so gated registers end a gate's
+  delay later. `clock_balance.tcl` delays the early leaves to the median, measured at SS; the
+  spread of register arrivals stays over the plan's target (release 1.0: 61.6 / 36.0 ps at SS /
+  FF after the ECO on r21; r24: 72.3 / 45.4 ps).
+- Release 1.0 (up to r21) moved the SRAM clock pins up the tree until each SRAM led its input
+  registers by 45 ps at SS; the pins then hung on trunk nets with up to 69 ps of slew at TT after
+  the ECO (sign-off's clock-pin check counts register pins only). From commit bbf52b2 each SRAM
+  has a tap of its own (27.3 ps at TT on r24), but a tap's feed is chosen on placement estimates
+  and the routes moved SRAM leads at FF by up to 15 ps on r24.
+- The flow times in sessions with SS, TT and FF loaded. There the SDC's port budgets count from a
+  reference register that arrives 5.2 ps later at FF than in a session with FF alone (r21), so the
+  flow reads patch input hold better than sign-off does. The fill stage's hold swaps add 9 ps of
+  hold uncertainty at the input port registers for this (run r25), a figure measured on r21's
+  tree only.
 - The ECO's repairs work on estimated parasitics for the nets they change, and the detailed
   route that follows moves slack by up to about 20 ps (r18: two paths repaired to +12 ps ended at
   -7.1 and -5.5 ps). Its margins (12 ps of setup and hold, 20% of slew) and the SLVT swaps before
@@ -212,15 +288,17 @@ global placement with its constraint and floorplan checks, and early sign-off on
 database. It takes about 20 minutes on 15 cores.
 
 `make signoff` rebuilds from a clean checkout to GDS (synthesis, floorplan, scan, placement,
-clock tree, global and detailed routing, the ECO stage on the routed database, SLVT swaps and
-fill, GDS),
-writes the hand-off views and checks them (`build/flow/views/`: GDS, LEF, Liberty at SS, TT and
-FF each from its own session, netlist, SPEF per corner, SDC of each mode, strap share; the LEF
-check and the SDC read-backs), runs the full `signoff run` with `--record` (which adds the run
-to `runs/signoff.csv`), and then the project's own checks: `check_floorplan.tcl` on the final
-database (utilization, outline, pins, macros, chains, feed points, strap share, port registers,
-SLVT share), `check_gds_layers.py` (no shape on M8, M9, V7 or V8) and the scan shift simulation
-through all 16 chains (`flow/scripts/scan_shift.py`). Each own check was seen to fail on a bad
+clock tree, global and detailed routing, the ECO stage on the routed database, setup and hold
+swaps of threshold voltage and fill, GDS), writes the hand-off views and checks them
+(`build/flow/views/`: GDS, LEF, Liberty at SS, TT and FF each from its own session, netlist,
+SPEF per corner, SDC of each mode, strap share; the LEF check and the SDC read-backs), runs the
+full `signoff run` with `--record` (which adds the run to `runs/signoff.csv`) and the power
+breakdown by group on its parasitics and activity (`build/flow/reports/power_breakdown.txt`),
+and then the project's own checks: `check_floorplan.tcl` on the final database (utilization,
+outline, pins, macros, chains, feed points, strap share, port registers, SLVT share),
+`check_gds_layers.py` (no shape on M8, M9, V7 or V8), the clock tree targets
+(`check_clock_targets.py`) and the scan shift simulation through all 16 chains
+(`flow/scripts/scan_shift.py`). Each own check was seen to fail on a bad
 input (`runs/own_checks.rst`, `runs/r15_closure_tree.rst`).
 
 Run r21 (`runs/r21_one_piece.rst`) was `make signoff` in one piece from a clean checkout of
@@ -239,6 +317,7 @@ only at the same count.
 scan netlist's area (see its header).
 
 Single stages: `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`,
+`make power-breakdown`, `make check-clock`, `make layout-picture`,
 `make gds`, `make views`, `make check-views`, `make view-figures`, `make check-abstract`, `make strap-share`, `make scan-sim`, `make coverage`, `make xcheck`, `make early`. Every
 stage reruns when the content of its inputs changes. Build output goes to `build/`, which may
 be a link to a cache folder.
