@@ -125,13 +125,13 @@ What failed and what follows
 - ``electrical``: five pins at SS over the kit's 320 ps, up to 345 ps, all on two register
   outputs, ``u_buffer_b1.write_data_register[127]`` (SDFHx2, RVT, to an SRAM input) and
   ``candidate_read_data[394]`` (SDFHx1, LVT), which the ECO's repair had left with its 20% in hand
-  before the route. Commit FIXCOMMIT swaps such drivers to SLVT in the fill stage
+  before the route. Commit 49f60c7 swaps such drivers to SLVT in the fill stage
   (``vt_swap_slew``). On r24's ECO database it swapped exactly these two and took the worst pin
   from 345.2 to 275.8 ps (trial ``fin24``, with the setup and hold swaps of commit 89f5cd8: no setup
   swap, 25 hold swaps).
 - ``clocks``: the patch input registers, left on their early leaves by the balance, led the
   mean arrival by 54.0 ps at SS, against sign-off's 5% of the period (47.2 ps); on r21 they led by
-  45.9 ps. At the tree stage they led by 36 ps, so the routes added 18 ps. Commit FIXCOMMIT
+  45.9 ps. At the tree stage they led by 36 ps, so the routes added 18 ps. Commit 49f60c7
   balances those leaves to 10 ps ahead of the balance target instead of skipping them; at 25 ps
   (trial r23o) it moved none of them. It has not run past the tree stage, and it costs the patch
   inputs some hold at FF, which the hold swaps of the fill stage are there to restore.

@@ -220,6 +220,24 @@ Runs
      - not routed
      - not run
      - not read
+   * - r24
+     - 178403b
+     - make signoff in one piece from a clean checkout (commit fc9159d), the tree for power: SIGNOFF FAIL (electrical: 5 slew pins at SS; clocks: patch port registers 54.0 ps before the mean), 25 checks passed, power 112.32 mW
+     - -65.6 at global route, -15.4 routed and extracted (flow); sign-off +1.1
+     - sign-off 0
+     - sign-off met at every corner (+5.4 at FF); 4,860 hold buffers in all
+     - 0
+     - 0 router markers after the ECO's route
+     - 25,913 (sign-off)
+   * - r25
+     - 178403b
+     - hold swaps of threshold voltage on r21's ECO database (fill stage of commit 89f5cd8), then ``signoff run --only slack`` on it
+     - sign-off +5.5
+     - sign-off 0
+     - sign-off +7.4 at FF
+     - as r21
+     - as r21
+     - as r21
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
@@ -227,7 +245,7 @@ Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_c
 ``r09_full_signoff.rst``, ``r10_clock_balance.rst``, ``r11_balanced_tree.rst``,
 ``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, ``r14_clock_tree.rst``, ``r15_closure_tree.rst``,
 ``r16_views_handoff.rst``, ``r17_one_piece.rst``, ``r18_one_piece.rst``, ``r21_one_piece.rst`` (with r19 and r20),
-``r22_power_breakdown.rst``, ``r23_clock_tree_trials.rst``, ``r24_one_piece.rst``, and ``own_checks.rst`` for the project's
+``r22_power_breakdown.rst``, ``r23_clock_tree_trials.rst``, ``r24_one_piece.rst``, ``r25_hold_swaps.rst``, and ``own_checks.rst`` for the project's
 own checks. Placed pictures:
 ``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``, ``r17_placed.png``; routed:
 ``r17_routed.png``, ``r18_routed.png`` (``flow/scripts/save_image.py`` on the final DEF, with

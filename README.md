@@ -193,7 +193,7 @@ Tree figures are the flow's after the ECO (`clock_targets.tcl`). The own checks 
 
 Open for release 1.1:
 
-- SIGNOFF PASS in one piece. Commit FIXCOMMIT answers both of r24's failures, and neither
+- SIGNOFF PASS in one piece. Commit 49f60c7 answers both of r24's failures, and neither
   answer has been through a one-piece run: SLVT swaps of the drivers of pins over the slew limit
   in the fill stage (on r24's ECO database they fixed exactly the five pins), and the input port
   registers balanced to 10 ps ahead of the balance target (only the tree stage was run, at
