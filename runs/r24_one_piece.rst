@@ -46,8 +46,8 @@ it up to its sign-off; nothing else ran during its sign-off.
      - 21:23:54
      - 89.4
    * - power breakdown and own checks
-     - R24_OWN_END
-     - R24_OWN_MIN
+     - 21:54:40 (stopped)
+     - 30.8
 
 Routing
 -------
@@ -118,6 +118,23 @@ in it at commit 3f77fad.
 
 The tree figures are the flow's (``clock_targets.tcl`` after the ECO), which
 ``check_clock_targets.py`` reads in the own checks.
+
+Power breakdown and own checks
+------------------------------
+
+The power breakdown that follows sign-off (``build/flow/reports/power_breakdown.txt``) gives
+112.325 mW, equal to sign-off's: clock network 15.50 mW (r21: 26.25), of which trunk buffers
+8.17, clock gates 6.09, balance buffers 1.24, no buffer below a gate and no dummy load;
+registers 25.78; hold buffers 0.43; other combinational cells 13.97; SRAMs 30.64 plus the
+specification's 26.
+
+Own checks: ``check_floorplan.tcl`` on the final database is clean (utilization 48.40%, SLVT
+share 1.17%), ``check_gds_layers.py`` passes, the two-state scan shift simulation passes
+(16 chains, 0 mismatches, 0 unknown), and ``check_clock_targets.py`` fails with 3 of 9 targets
+missed (spread at SS and FF, SRAM lead at FF). The four-state scan shift simulation was running
+when a stray ``kill`` from another shell of this session stopped the make at 21:54:40, so it
+gave no result; ``make`` exited with status 2 after 4 h 3 min, 25.9 GB resident at most. The
+four-state run was not repeated.
 
 What failed and what follows
 ----------------------------

@@ -188,8 +188,11 @@ Its sign-off gave **SIGNOFF FAIL**, with 25 checks passed and two failed (21:24 
 | Hold buffers after the tree, at most 5,000 | 5,464 (7,200 in all) | 3,146 (4,860 in all) |
 | Cell area (sign-off) | 26,997 um2 | 25,913 um2 |
 
-Tree figures are the flow's after the ECO (`clock_targets.tcl`). The own checks of r24 are in
-`runs/r24_one_piece.rst`.
+Tree figures are the flow's after the ECO (`clock_targets.tcl`). Of r24's own checks, the
+floorplan check (utilization 48.40%), the GDS layer check and the two-state scan shift pass, the
+clock target check fails (3 of 9 missed), and the four-state scan shift gave no result: a stray
+`kill` of this session stopped it (`runs/r24_one_piece.rst`). The run took 4 h 3 min, 25.9 GB at
+most.
 
 Open for release 1.1:
 
