@@ -62,8 +62,9 @@ VT_SWAP_MARGIN ?= 3
 # Hold margin in ps of the threshold voltage swaps on the final routes at FF: release 1.1's 5 ps with 2 ps in hand for
 # the difference between the flow's extraction and sign-off's
 VT_HOLD_MARGIN ?= 7
-# Hold uncertainty in ps added at the input port registers for those swaps (finish.tcl)
+# Hold and setup uncertainty in ps added at the input port registers for those swaps (finish.tcl)
 PORT_HOLD_EXTRA ?= 9
+PORT_SETUP_EXTRA ?= 15
 # Slew margin in percent of the swaps to SLVT on the final routes (finish.tcl)
 VT_SLEW_MARGIN ?= 5
 # The frozen outline (plan, section Outline)
@@ -71,7 +72,7 @@ DIE_WIDTH ?= 237.654
 DIE_HEIGHT ?= 356.400
 
 export NUM_THREADS BUILD RTL_FILES GROWTH ABC_DELAY PLATFORM SDC_FUNC SDC_SHIFT PLACE_DENSITY DIE_WIDTH DIE_HEIGHT
-export CLOCK_SLEW_TT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN VT_SWAP_MARGIN VT_HOLD_MARGIN PORT_HOLD_EXTRA VT_SLEW_MARGIN
+export CLOCK_SLEW_TT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN VT_SWAP_MARGIN VT_HOLD_MARGIN PORT_HOLD_EXTRA PORT_SETUP_EXTRA VT_SLEW_MARGIN
 export SS_LIBS FF_LIBS TT_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS TECH_LEF SEQ_LIB
 export SYNTH_LIBS := $(ABC_LIBS)
 export CELL_LIBS := $(SS_LIBS)
@@ -100,7 +101,7 @@ define clock_targets
 endef
 
 FORCE:
-.PHONY: FORCE setup synth floorplan scan global_place place cts global_route route eco final layout-picture ci-flow check-floorplan check-clock power-breakdown flow-clean
+.PHONY: FORCE setup synth floorplan scan global_place place cts global_route route eco final layout-picture ci-flow check-floorplan check-clock power-breakdown clock-arrivals flow-clean
 
 $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(dir $@)
@@ -200,7 +201,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco_route.stamp | $(TT_LIBS)
 	$(call clock_targets,$(BUILD)/7_eco.odb,$(BUILD)/7_eco.spef,eco)
 
 $(BUILD)/finish.stamp: $(BUILD)/7_eco.odb FORCE
-	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(SDC_FUNC) $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/port_registers.tcl,$(VT_SWAP_MARGIN) $(VT_HOLD_MARGIN) $(PORT_HOLD_EXTRA) $(VT_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(TT_LIBS))
+	$(call stamp,$(STAGE_COMMON) $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(SDC_FUNC) $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/port_registers.tcl,$(VT_SWAP_MARGIN) $(VT_HOLD_MARGIN) $(PORT_HOLD_EXTRA) $(PORT_SETUP_EXTRA) $(VT_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(TT_LIBS))
 
 $(BUILD)/7_final.odb: $(BUILD)/finish.stamp | $(TT_LIBS)
 	CORNERS="ss tt ff" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
@@ -243,6 +244,21 @@ power-breakdown: | $(TT_LIBS)
 	CORNERS=tt NUM_THREADS=$(POWER_THREADS) DATABASE=$(DATABASE) SPEF=$(SPEF) ACTIVITY=$(ACTIVITY) OUTPUT=$(OUTPUT) \
 	  SIGNOFF_POWER=$(SIGNOFF_POWER) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/power_breakdown.tcl 2>&1 \
 	  | tee $(basename $(OUTPUT)).log
+
+# CLOCK ARRIVALS
+# Every clock driver's and register's arrival at SS, at the tree stage (placement estimates) and routed before the
+# ECO, and how far they moved between the two (run r26's record, section Why the routes widen the spread).
+ARRIVALS_THREADS ?= 2
+clock-arrivals: | $(SS_LIBS)
+	@mkdir -p $(BUILD)/reports
+	CORNERS=ss NUM_THREADS=$(ARRIVALS_THREADS) DATABASE=$(BUILD)/6_cts.odb SPEF= OUTPUT=$(BUILD)/reports/clock_arrivals_cts.txt \
+	  $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/clock_arrivals.tcl > $(BUILD)/logs/clock_arrivals_cts.log 2>&1 & \
+	CORNERS=ss NUM_THREADS=$(ARRIVALS_THREADS) DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef \
+	  OUTPUT=$(BUILD)/reports/clock_arrivals_route.txt \
+	  $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/clock_arrivals.tcl > $(BUILD)/logs/clock_arrivals_route.log 2>&1; \
+	status=$$?; wait $$! || status=1; [ $$status = 0 ] || exit 1
+	$(PYTHON) $(SCRIPTS)/compare_clock_arrivals.py $(BUILD)/reports/clock_arrivals_cts.txt \
+	  $(BUILD)/reports/clock_arrivals_route.txt | tee $(BUILD)/reports/clock_arrivals.txt
 
 # CHECKS
 ci-flow: $(BUILD)/4_global_place.odb

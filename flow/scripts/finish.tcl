@@ -3,22 +3,17 @@ set ::clock_tree_built 1
 load_design $build/7_eco.odb
 set_propagated_clock [all_clocks]
 
-# SETUP BY THRESHOLD VOLTAGE
-# The detailed route after the ECO moves slack again: on run r18 it took about 19 ps from two stack_write_data paths
-# that the ECO had left at +12 ps. Cells on paths under VT_SWAP_MARGIN at SS move to SLVT, which needs no new wire.
 foreach corner $corners {
   read_spef -corner $corner $build/7_eco.spef
 }
 source [file join [file dirname [info script]] vt_swap.tcl]
-vt_swap_setup ss $::env(VT_SWAP_MARGIN) $::env(ECO_HOLD_MARGIN)
-report_corners "after threshold voltage swaps"
 
-# HOLD BY THRESHOLD VOLTAGE
-# The same route left hold at FF at +2.1 ps on run r21, on patch inputs, where release 1.1 wants 5 ps for a chip that
-# times the block flat. Paths under VT_HOLD_MARGIN at FF get slower cells where setup at SS keeps VT_SWAP_MARGIN.
-# With three corners loaded, the SDC's reference register for the port budgets arrives 5.2 ps later at FF than the one
-# that it picks with FF alone, and sign-off's own extraction read 3.5 ps less again (r21, patch_x[4]). The clock pins
-# of the input port registers therefore take PORT_HOLD_EXTRA ps of hold uncertainty over the SDC's 8 ps here.
+# INPUT PORT ALLOWANCES
+# With three corners loaded, the SDC's reference register for the port budgets is not the one that sign-off picks
+# with one corner: at SS it arrived 12.4 ps earlier on run r26, so the flow read patch input setup 12.4 ps better than
+# sign-off (+7.5 against -4.9 ps), and at FF 5.2 ps later (r21), and sign-off's own extraction read 3.5 ps less hold
+# again. The clock pins of the input port registers therefore take PORT_SETUP_EXTRA ps of setup uncertainty over the
+# SDC's 28 ps, and PORT_HOLD_EXTRA ps of hold uncertainty over its 8 ps, for every swap below.
 source [file join [file dirname [info script]] port_registers.tcl]
 set port_registers::depth 16
 set port_pins {}
@@ -28,8 +23,19 @@ foreach pair [port_registers::find {patch_* pix_* apb_*}] {
     lappend port_pins [sta::find_pin $register/CLK]
   }
 }
-puts "port hold: [llength $port_pins] input port registers"
+puts "port allowances: [llength $port_pins] input port registers"
+set_clock_uncertainty -setup [expr {28 + $::env(PORT_SETUP_EXTRA)}] $port_pins
 set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_EXTRA)}] $port_pins
+
+# SETUP BY THRESHOLD VOLTAGE
+# The detailed route after the ECO moves slack again: on run r18 it took about 19 ps from two stack_write_data paths
+# that the ECO had left at +12 ps. Cells on paths under VT_SWAP_MARGIN at SS move to SLVT, which needs no new wire.
+vt_swap_setup ss $::env(VT_SWAP_MARGIN) $::env(ECO_HOLD_MARGIN)
+report_corners "after threshold voltage swaps"
+
+# HOLD BY THRESHOLD VOLTAGE
+# The same route left hold at FF at +2.1 ps on run r21, on patch inputs, where release 1.1 wants 5 ps for a chip that
+# times the block flat. Paths under VT_HOLD_MARGIN at FF get slower cells where setup at SS keeps VT_SWAP_MARGIN.
 vt_swap_hold ff $::env(VT_HOLD_MARGIN) ss $::env(VT_SWAP_MARGIN)
 report_corners "after hold swaps"
 

@@ -84,6 +84,19 @@ proc vt_swap_slower {master} {
   return $slower
 }
 
+# A register that launches data and drives no clock net (not a clock gate)
+proc vt_swap_launch_stage {inst} {
+  if {![[$inst getMaster] isSequential]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A data stage: neither a register nor a cell of the clock network, whose delay moves other paths too
 proc vt_swap_data_stage {inst} {
   if {[[$inst getMaster] isSequential]} {
@@ -112,18 +125,25 @@ proc vt_swap_run {check corner margin setup_corner setup_margin hold_margin} {
       lassign [vt_swap_path $corner $endpoint $path_delay] before stages
 
       # Slowest stage with a twin whose swap was not undone on this endpoint. A kept hold swap may go one step further.
+      # Hold takes the launching register only once no data stage is left (run r26: pin_data[7] to beat_data[7] ended
+      # at +3.7 ps at FF with every data stage at RVT).
       set best ""
       set best_delay 0
-      foreach stage $stages {
-        lassign $stage name delay
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [dict exists $tried "$endpoint $name"]} continue
-        if {$check eq "setup" && [vt_swap_faster [$inst getMaster]] eq ""} continue
-        if {$check eq "hold" && ([vt_swap_slower [$inst getMaster]] eq "" || ![vt_swap_data_stage $inst])} continue
-        if {$delay > $best_delay} {
-          set best $inst
-          set best_delay $delay
+      foreach pass {data launch} {
+        foreach stage $stages {
+          lassign $stage name delay
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [dict exists $tried "$endpoint $name"]} continue
+          if {$check eq "setup" && [vt_swap_faster [$inst getMaster]] eq ""} continue
+          if {$check eq "hold" && [vt_swap_slower [$inst getMaster]] eq ""} continue
+          if {$check eq "hold" && $pass eq "data" && ![vt_swap_data_stage $inst]} continue
+          if {$check eq "hold" && $pass eq "launch" && ![vt_swap_launch_stage $inst]} continue
+          if {$delay > $best_delay} {
+            set best $inst
+            set best_delay $delay
+          }
         }
+        if {$best ne "" || $check eq "setup"} break
       }
       if {$best eq ""} continue
       set done 0
