@@ -13,7 +13,8 @@ namespace eval clock_balance {
   variable passes 10
   variable threshold 15.0
   variable target_share 0.5
-  variable port_lead 10.0
+  variable port_lead 0.0
+  variable port_threshold 5.0
 }
 
 # The clock port that a net descends from, through buffers, inverters and clock gates; "" for none
@@ -77,10 +78,11 @@ proc clock_balance::arrival {iterm} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# Leaves that hold a register named in skip are balanced to port_lead ahead of the target.
+# Leaves that hold a register named in skip are balanced to port_lead ahead of the target, from port_threshold on.
 proc clock_balance::run {port {skip {}}} {
   variable cell
   variable port_lead
+  variable port_threshold
   variable passes
   variable threshold
   variable target_share
@@ -134,13 +136,15 @@ proc clock_balance::run {port {skip {}}} {
     foreach leaf $leaves {
       lassign $leaf net loads latest
       set deficit [expr {$target - $latest}]
+      set limit $threshold
       foreach iterm $loads {
         if {[dict exists $skip [[$iterm getInst] getName]]} {
           set deficit [expr {$target - $port_lead - $latest}]
+          set limit $port_threshold
           break
         }
       }
-      if {$deficit < $threshold} continue
+      if {$deficit < $limit} continue
       # One buffer at the first pass; then as many as the measured step fits into the deficit, one at least.
       set count 1
       if {$step ne ""} {

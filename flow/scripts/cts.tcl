@@ -79,10 +79,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE AND SCAN ORDER
-# Input port registers stay 10 ps ahead of the balance target at SS: their hold counts from the mean arrival with the
-# early derate, and balanced late they missed it by 67 ps at FF (run r14), while sign-off wants them within 5% of the
-# period of the mean. Left on their early leaves on run r24, the patch registers led the mean by 36 ps at the tree stage
-# and by 54 ps in sign-off, against 47.
+# Input port registers are balanced to the target from 5 ps early on, not 15: sign-off wants them within 5% of the
+# period of the mean (47 ps at SS), and the routes move ungated leaves about 20 ps earlier than the gated ones (run r26:
+# patch registers up to 36 ps ahead of the mean at the tree stage and 48 ps in sign-off, 10 ps ahead of the target and
+# from 15 ps on). Balanced late instead they missed hold by 67 ps at FF (run r14).
 source [file join [file dirname [info script]] port_registers.tcl]
 set input_registers {}
 foreach pair [port_registers::find {patch_* pix_ready apb_p*}] {

@@ -56,7 +56,8 @@ proc vt_swap_path {corner endpoint {path_delay max}} {
     } elseif {$started >= 0 && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> delay time pin cell]} {
       set started 1
       if {$cell ni {in out} && [sta::pin_direction [sta::find_pin $pin]] eq "output"} {
-        lappend stages [list [file dirname $pin] $delay]
+        # The database's name, which escapes brackets in register names
+        lappend stages [list [[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getName] $delay]
       }
     } elseif {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} {
       set slack $value
