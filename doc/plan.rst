@@ -518,7 +518,12 @@ that every copy delays its registers about equally. A copy whose registers sprea
 ICGx5's load is split again at the tree stage. The tree builder's dummy loads are left out.
 
 The free registers' leaves and the gated leaves that end early are then delayed to the median
-leaf, a gated leaf by buffers ahead of its gate, where a buffer drives one clock pin. The scan
+leaf, a gated leaf by buffers ahead of its gate, where a buffer drives one clock pin. A leaf is
+delayed from 15 ps early on, a leaf of input port registers from 5 ps, because sign-off holds
+those registers within 5% of the period of the mean arrival and the routes move ungated leaves
+about 20 ps earlier than the gated ones (run r26, ``make clock-arrivals``). The balance works
+on placement estimates, and that move is why the spread of register arrivals after routing
+stays over its target below. The scan
 chains are reordered so that a shift step changes leaf only once a leaf. The SRAM clock pins are
 left out of the tree, and each SRAM gets a BUFx8 of its own beside its clock pin, fed from a
 tree net within 100 um that ends early enough for the SRAM to lead its earliest input register

@@ -31,7 +31,7 @@ A release is named by the commit that its run built. The repository holds no tag
 | Release | Commit | Run | Verdict | Date | What changed |
 |---|---|---|---|---|---|
 | 1.0 | 3f77fad | r21: `make signoff` in one piece from a clean checkout; `signoff run --release` on its final database, from a clean clone beside the project folder | SIGNOFF PASS (`make signoff`: 27 passed, 7 not applicable, every own check passes; `--release`: 29 passed, 5 not applicable) | 2026-12-26 | first signed-off design |
-| 1.1 | not released | | | | clock power recovery: the clock tree rebuilt for power and for the plan's tree targets (in work, see Status) |
+| 1.1 | not released | r24 (commit fc9159d) and r26 (commit d9aafb7): `make signoff` in one piece | SIGNOFF FAIL on both (see Status) | | clock power recovery: the clock tree rebuilt for power and for the plan's tree targets (in work, see Status) |
 
 The release run of 1.0 gave, at 11:40 UTC:
 
@@ -57,7 +57,7 @@ on M7 that the limits list.
 ## Targets and measured results
 
 Figures come from run r21 (`runs/r21_one_piece.rst`): the final database of `make signoff` on
-a clean checkout of commit 3f77fad, its full sign-off run (`runs/signoff.csv`) and the own
+a clean checkout of commit 3f77fad, its full sign-off run (`runs/signoff.csv` at that commit) and the own
 checks. Function figures (bench, mutants, coverage) come from the same sign-off run. Every
 figure of r21 but setup at SS equals run r18's.
 
@@ -169,52 +169,68 @@ Done so far:
 - Hold swaps on the final routes (`vt_swap_hold`, commit 89f5cd8, run r25): on release 1.0's
   routes, sign-off's hold at FF went from +2.1 to +7.4 ps with setup at SS unchanged.
 
-Run r24 is `make signoff` in one piece from a clean checkout of commit fc9159d, the rebuilt tree
-without r25's hold swaps and without r23l's tap fix (`runs/r24_one_piece.rst`).
+Runs r24 and r26 are `make signoff` in one piece from clean checkouts: r24 of commit fc9159d, the
+rebuilt tree without r25's hold swaps and without r23l's tap fix (`runs/r24_one_piece.rst`), and
+r26 of commit d9aafb7, with both and with the answers to r24's two failures
+(`runs/r26_one_piece.rst`). Both gave **SIGNOFF FAIL**, with 25 checks passed and two failed.
+Release 1.1 is not named.
 
-Its sign-off gave **SIGNOFF FAIL**, with 25 checks passed and two failed (21:24 UTC):
+| Target of release 1.1 | Release 1.0 (r21, commit 3f77fad) | r24 (commit fc9159d) | r26 (commit d9aafb7) |
+|---|---|---|---|
+| SIGNOFF PASS, every own check | SIGNOFF PASS, all pass | SIGNOFF FAIL: `electrical` (5 pins at SS up to 345 ps against 320) and `clocks` (patch registers 54.0 ps before the mean at SS, against 47.2) | SIGNOFF FAIL: `slack` (setup at SS -4.9 ps on 28 patch input paths) and `clocks` (patch registers 48.0 ps before the mean at SS, against 47.2); own checks: clock targets fail (3 of 9 missed), floorplan, GDS layers and both scan shifts pass |
+| Power at TT on the workload, at most 115 mW (sign-off `power_mw`, goal) | 123.04 mW | **112.32 mW** | **112.3 mW** (SRAMs 56.6 mW as before, an estimate) |
+| Hold at FF, both modes, at least 5 ps | +2.1 ps | **+5.4 ps** | +3.7 ps (`pin_data[7]` to `beat_data[7]`) |
+| Setup at SS | +5.5 ps | +1.1 ps | -4.9 ps (`patch_data[155]` to `pin_data[155]`) |
+| Clock-pin slew at TT, registers / SRAMs, at most 60 ps | 46.9 / 69.0 ps | 55.2 / 27.3 ps | **49.3 / 27.3 ps** |
+| Insertion delay, mean at SS, at most 560 ps | 515.2 ps | 474.6 ps | **469.4 ps** |
+| Register arrival spread SS / FF, at most 35 / 22 ps | 61.6 / 36.0 ps | 72.3 / 45.4 ps | 67.8 / 40.0 ps (missed) |
+| Slowest gate lead at SS, at most 100 ps | 140.7 ps | 65.3 ps | **64.6 ps** |
+| Least SRAM lead at FF, at least 25 ps | 17.2 ps | 8.3 ps at SRAM A3 | 23.7 ps at SRAM C0 (missed) |
+| Hold buffers after the tree, at most 5,000 | 5,464 (7,200 in all) | 3,146 (4,860 in all) | **2,925** (4,172 in all) |
+| Cell area (sign-off) | 26,997 um2 | 25,913 um2 | 25,861 um2 |
 
-| Target of release 1.1 | Release 1.0 (r21, commit 3f77fad) | r24 (commit fc9159d) |
-|---|---|---|
-| SIGNOFF PASS, every own check | SIGNOFF PASS, all pass | SIGNOFF FAIL: `electrical` (5 pins at SS up to 345 ps against 320, on two register outputs) and `clocks` (patch input registers 54.0 ps before the mean at SS, against 47.2) |
-| Power at TT on the workload, at most 115 mW (sign-off `power_mw`, goal met) | 123.04 mW | **112.32 mW** (SRAMs 56.6 mW as before, an estimate) |
-| Hold at FF, both modes, at least 5 ps | +2.1 ps | **+5.4 ps** |
-| Setup at SS | +5.5 ps | +1.1 ps |
-| Clock-pin slew at TT, registers / SRAMs, at most 60 ps | 46.9 / 69.0 ps | 55.2 / 27.3 ps |
-| Insertion delay, mean at SS, at most 560 ps | 515.2 ps | 474.6 ps |
-| Register arrival spread SS / FF, at most 35 / 22 ps | 61.6 / 36.0 ps | 72.3 / 45.4 ps (missed) |
-| Slowest gate lead at SS, at most 100 ps | 140.7 ps | 65.3 ps |
-| Least SRAM lead at FF, at least 25 ps | 17.2 ps | 8.3 ps at SRAM A3 (missed) |
-| Hold buffers after the tree, at most 5,000 | 5,464 (7,200 in all) | 3,146 (4,860 in all) |
-| Cell area (sign-off) | 26,997 um2 | 25,913 um2 |
+Tree figures are the flow's after the ECO (`clock_targets.tcl`). r26 took 4 h 23 min and 25.9 GB
+at most. Its fill stage swapped four register outputs to SLVT for slew (worst pin 326.9 to
+260.7 ps), so `electrical` passed, and its SRAM taps kept every SRAM clock pin at 27.3 ps or less
+at TT.
 
-Tree figures are the flow's after the ECO (`clock_targets.tcl`). Of r24's own checks, the
-floorplan check (utilization 48.40%), the GDS layer check and the two-state scan shift pass, the
-clock target check fails (3 of 9 missed), and the four-state scan shift gave no result: a stray
-`kill` of this session stopped it (`runs/r24_one_piece.rst`). The run took 4 h 3 min, 25.9 GB at
-most.
+What r26 showed and what follows (commits 12d8ec5 and c915e47, neither yet through a one-piece
+run):
 
-Open for release 1.1:
+- Setup at SS: the fill stage's hold swaps slowed the patch input paths while the flow read them
+  at +7.5 ps or more, where sign-off read -4.9 ps. The whole difference, 12.4 ps, is the SDC's
+  reference register for the port budgets, which arrives earlier with three corners loaded than
+  with SS alone. The fill stage now adds 15 ps of setup uncertainty at the input port registers
+  for every swap (`PORT_SETUP_EXTRA`). Trial fin26 reran the fill stage of these commits on r26's
+  ECO database, and sign-off's slack check on it passed: setup at SS +3.6 ps on an internal
+  path (r26: -4.9 ps), hold at FF +8.1 ps in both modes (r26: +3.7 ps).
+- Hold at FF of +3.7 ps on `pin_data[7]` to `beat_data[7]`: the ECO's repair had left it at 12 ps
+  in its estimates, its route at 0.6 ps, and the hold swaps had no slower data cell left. Hold
+  swaps may now take the launching register as a last step (on fin26: `pin_data[7]` to RVT, 3.7
+  to 13.5 ps in the flow).
+- Port skew at SS (11 of 272 port registers over, worst 48.0 ps against 47.2): the routes move
+  ungated leaves about 20 ps earlier than the gated ones, and the patch registers had been left up
+  to 36 ps ahead of the mean at the tree stage. Their leaves are now balanced to the target from
+  5 ps early on (trial t26p from r21's placement: 90% of them lead the mean by 2.5 ps or less at
+  the tree stage, against 32.4 ps, and three registers on one unbalanced leaf by 29.4 ps).
 
-- SIGNOFF PASS in one piece. Commit 49f60c7 answers both of r24's failures, and neither
-  answer has been through a one-piece run: SLVT swaps of the drivers of pins over the slew limit
-  in the fill stage (on r24's ECO database they fixed exactly the five pins), and the input port
-  registers balanced to 10 ps ahead of the balance target (only the tree stage was run, at
-  25 ps, where it moved nothing).
-- The SRAM lead at FF (8.3 ps on r24): taps that move only to earlier nets (commit 89f5cd8,
-  trial r23l) give every SRAM 34 ps or more at FF at the tree stage; r24's routes took up to
-  15 ps of lead, so it may still end under 25 ps.
-- The spread of register arrivals (72.3 / 45.4 ps at SS / FF on r24, 61.6 / 36.0 on release 1.0,
-  against 35 / 22): three different trees have missed it (release 1.0's, r23h's with one gate
-  size, r24's). Its cause is the tree builder's tree of the gates, whose leaf buffers drive four
-  gates up to 168 um apart; dummy loads narrow it by about 9 ps at SS for 0.9 mW (r23i against
-  r23j), and tighter gate clusters and one tree made timing or the spread worse (r23d, r23f,
-  r23m). Not yet tried: a tree of our own for the gates, and the clock trunk on M6 and M7.
-- Setup at SS passed by 1.1 ps on r24, with the flow's own extraction reading 3 ps or more.
-- The hold swaps at the fill stage (run r25: +7.4 ps at FF on release 1.0's routes) have not run
-  in a one-piece run either; r24 met 5 ps without them.
-- A one-piece `make signoff` with SIGNOFF PASS, then `signoff run --release` alone on the
-  machine, before release 1.1 can be named.
+Still open for release 1.1:
+
+- A one-piece `make signoff` of the current main with SIGNOFF PASS, then `signoff run
+  --release` alone on the machine, before release 1.1 can be named.
+- Hold at FF of at least 5 ps: met on r24 (+5.4 ps), missed on r26 (+3.7 ps), met on trial fin26
+  (+8.1 ps), which is not a one-piece run.
+- The spread of register arrivals, missed by four trees (release 1.0's, r23h's with one gate
+  size, r24's, r26's; best 61.6 / 36.0 ps at SS / FF on release 1.0, 67.8 / 40.0 ps on r26,
+  against 35 / 22). It stays listed here. What limits it was measured on r24 and r26
+  (`make clock-arrivals`, `runs/r26_one_piece.rst`): the tree is balanced on placement estimates
+  with the clock wires at M5's values, and after routing the registers behind gates arrive 24 to
+  32 ps earlier than estimated and the ungated ones 46 to 50 ps earlier, so the balanced leaves
+  end about 20 ps early. Not yet tried: balancing again on the routed clock in the ECO stage.
+- The SRAM lead at FF, missed by three trees (17.2 ps on release 1.0, 8.3 ps on r24, 23.7 ps on
+  r26 at SRAM C0, against 25). It stays listed here. The taps of r26 gave every SRAM 34 ps or more
+  at the tree stage, and routing took up to 10 ps of it. Whether the same move of the wires causes
+  that was not measured register by register.
 
 ## Known weaknesses
 
@@ -244,17 +260,21 @@ Open for release 1.1:
   and aligns the gates' clock pins with the free registers, so gated registers end a gate's
   delay later. `clock_balance.tcl` delays the early leaves to the median, measured at SS; the
   spread of register arrivals stays over the plan's target (release 1.0: 61.6 / 36.0 ps at SS /
-  FF after the ECO on r21; r24: 72.3 / 45.4 ps).
+  FF after the ECO on r21; r24: 72.3 / 45.4 ps; r26: 67.8 / 40.0 ps). The balance works on
+  placement estimates, and routing moves the ungated leaves about 20 ps earlier than the gated
+  ones (r24 and r26, `make clock-arrivals`).
 - Release 1.0 (up to r21) moved the SRAM clock pins up the tree until each SRAM led its input
   registers by 45 ps at SS; the pins then hung on trunk nets with up to 69 ps of slew at TT after
   the ECO (sign-off's clock-pin check counts register pins only). From commit bbf52b2 each SRAM
-  has a tap of its own (27.3 ps at TT on r24), but a tap's feed is chosen on placement estimates
-  and the routes moved SRAM leads at FF by up to 15 ps on r24.
+  has a tap of its own (27.3 ps at TT on r24 and r26), but a tap's feed is chosen on placement
+  estimates and the routes moved SRAM leads at FF by up to 15 ps on r24 and 10 ps on r26.
 - The flow times in sessions with SS, TT and FF loaded. There the SDC's port budgets count from a
   reference register that arrives 5.2 ps later at FF than in a session with FF alone (r21), so the
-  flow reads patch input hold better than sign-off does. The fill stage's hold swaps add 9 ps of
-  hold uncertainty at the input port registers for this (run r25), a figure measured on r21's
-  tree only.
+  flow reads patch input hold better than sign-off does. At SS the same reference arrives 12.4 ps
+  earlier than in sign-off (r26), so the flow reads patch input setup 12.4 ps better. The fill
+  stage's swaps add 9 ps of hold uncertainty (run r25, measured on r21's tree only) and 15 ps of
+  setup uncertainty (r26) at the input port registers for this. The ECO's repairs before it have
+  no such allowance.
 - The ECO's repairs work on estimated parasitics for the nets they change, and the detailed
   route that follows moves slack by up to about 20 ps (r18: two paths repaired to +12 ps ended at
   -7.1 and -5.5 ps). Its margins (12 ps of setup and hold, 20% of slew) and the SLVT swaps before
@@ -320,7 +340,8 @@ only at the same count.
 scan netlist's area (see its header).
 
 Single stages: `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make final`,
-`make power-breakdown`, `make check-clock`, `make layout-picture`,
+`make power-breakdown`, `make check-clock`, `make clock-arrivals` (arrivals of every clock driver
+and register at SS at the tree stage and routed, and how far they moved), `make layout-picture`,
 `make gds`, `make views`, `make check-views`, `make view-figures`, `make check-abstract`, `make strap-share`, `make scan-sim`, `make coverage`, `make xcheck`, `make early`. Every
 stage reruns when the content of its inputs changes. Build output goes to `build/`, which may
 be a link to a cache folder.
