@@ -288,8 +288,14 @@ Trials of the fixes
   setup at SS +3.6 ps (an internal path of the
   ``gen_bank[1]`` bank controller, where r26 read -4.9 ps on ``patch_data[155]``), hold at FF
   +8.1 ps in both modes (r26: +3.7 ps) and at SS +18.1 ps, and ``electrical`` and ``corners`` passed.
-  Its ``clocks`` check had not ended when this record was written. The tree is r26's, so its
-  port skew is expected to equal r26's, which was not checked.
+  Its ``clocks`` check failed exactly as r26's (port skew 48.041 ps at ``pin_data[72]``, 11 of
+  272 port registers over), since the tree is r26's, and every other check of the timing group
+  passed (52 minutes in all):
+
+  .. code-block:: text
+
+     figures: period_ns=0.943 setup_slack_ns=0.003581 hold_slack_ns=0.008116 ...
+     SIGNOFF FAIL bm3d_ht (not signed off): 7 passed; failed: clocks; not run: lock, design, ...
 - Trial t26p: the tree stage of commit c915e47 from r21's placement (4 threads, 12 minutes), with
   ``clock_arrivals.tcl`` at SS: the patch registers lead the mean arrival by 2.5 ps or less for 90%
   of them (r26's tree stage: 32.4 ps), by 29.4 ps at most (three registers of one unbalanced leaf;
