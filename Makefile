@@ -3,6 +3,10 @@ include flow/Makefile
 SIGNOFF_CONFIG := signoff/bm3d_ht.toml
 # Jobs of the full sign-off run (r11 ran it at 14)
 SIGNOFF_JOBS ?= 14
+# Mode of make signoff's sign-off run: --record writes the run's figures to runs/signoff.csv; --release applies the
+# release bars instead and compares the figures with that file (from a clone beside the project folder, so that lock is
+# judged too).
+SIGNOFF_MODE ?= --record
 CHECKS := build/checks
 
 .PHONY: ci function coverage xcheck cases model-check early signoff own-checks
@@ -31,12 +35,12 @@ early: $(BUILD)/4_global_place.odb
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow to GDS and the views, the command's full run, then the project's own checks.
-# Every part runs even when an earlier one fails, and the target fails if any did. --record adds the run to
-# runs/signoff.csv, which is committed with the run's record. The power breakdown by group follows sign-off, on its
+# Every part runs even when an earlier one fails, and the target fails if any did. With the default SIGNOFF_MODE the run
+# is added to runs/signoff.csv, which is committed with the run's record. The power breakdown by group follows sign-off, on its
 # parasitics and workload activity.
 signoff: $(BUILD)/7_final.odb gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) || status=1; \
 	$(MAKE) --no-print-directory power-breakdown SIGNOFF_POWER=$$(python3 -c 'import json; print(json.load(open("build/signoff/bm3d_ht/report.json"))["figures"]["power_mw"])' 2>/dev/null) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
