@@ -247,11 +247,18 @@ power-breakdown: | $(TT_LIBS)
 
 # CLOCK ARRIVALS
 # Every clock driver's and register's arrival at SS, at the tree stage (placement estimates) and routed before the
-# ECO, and how far they moved between the two (run r26's record, section Why the routes widen the spread).
+# ECO, and how far they moved between the two (run r26's record, section Why the routes widen the spread); then the
+# routed clock wires' capacitance and resistance per um of the tree stage's estimated length (clock_wire_rc.py).
+# ARRIVALS_ESTIMATE=global_route estimates the tree stage from the flow's global route instead of the placement (then
+# clock_wire_rc.py, which needs the placement estimate, is not run), and ARRIVALS_CLOCK_WIRE_RC="R C" (kohm and fF
+# per um) replaces M5's values in the placement estimate (run r27's record).
 ARRIVALS_THREADS ?= 2
+ARRIVALS_ESTIMATE ?=
+ARRIVALS_CLOCK_WIRE_RC ?=
 clock-arrivals: | $(SS_LIBS)
 	@mkdir -p $(BUILD)/reports
 	CORNERS=ss NUM_THREADS=$(ARRIVALS_THREADS) DATABASE=$(BUILD)/6_cts.odb SPEF= OUTPUT=$(BUILD)/reports/clock_arrivals_cts.txt \
+	  ESTIMATE="$(ARRIVALS_ESTIMATE)" CLOCK_WIRE_RC="$(ARRIVALS_CLOCK_WIRE_RC)" CLOCK_NETS=$(BUILD)/reports/clock_nets_cts.txt \
 	  $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/clock_arrivals.tcl > $(BUILD)/logs/clock_arrivals_cts.log 2>&1 & \
 	CORNERS=ss NUM_THREADS=$(ARRIVALS_THREADS) DATABASE=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef \
 	  OUTPUT=$(BUILD)/reports/clock_arrivals_route.txt \
@@ -259,6 +266,9 @@ clock-arrivals: | $(SS_LIBS)
 	status=$$?; wait $$! || status=1; [ $$status = 0 ] || exit 1
 	$(PYTHON) $(SCRIPTS)/compare_clock_arrivals.py $(BUILD)/reports/clock_arrivals_cts.txt \
 	  $(BUILD)/reports/clock_arrivals_route.txt | tee $(BUILD)/reports/clock_arrivals.txt
+	$(if $(ARRIVALS_ESTIMATE),@echo "clock_wire_rc.py not run: it needs the placement estimate",\
+	  $(PYTHON) $(SCRIPTS)/clock_wire_rc.py $(if $(ARRIVALS_CLOCK_WIRE_RC),--capacitance $(word 2,$(ARRIVALS_CLOCK_WIRE_RC))) \
+	  $(BUILD)/reports/clock_nets_cts.txt $(BUILD)/7_route.spef | tee $(BUILD)/reports/clock_wire_rc.txt)
 
 # CHECKS
 ci-flow: $(BUILD)/4_global_place.odb

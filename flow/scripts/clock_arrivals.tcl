@@ -1,11 +1,23 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(DATABASE)
 set_kit_rc
+# CLOCK_WIRE_RC ("R C", kohm and fF per um) replaces M5's values for the clock nets' placement estimate, to judge a
+# calibration against the routed arrivals.
+if {[info exists ::env(CLOCK_WIRE_RC)] && $::env(CLOCK_WIRE_RC) ne ""} {
+  lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+# SPEF: routed parasitics; ESTIMATE=global_route: the flow's global route of the database, and its parasitics;
+# otherwise the placement estimate
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_route"} {
+  set_global_route_layers
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -79,3 +91,26 @@ foreach inst [$block getInsts] {
   puts $out "register $kind [arrival [$inst getName]/CLK] $driver_arrival [$net getName] [$inst getName]"
 }
 close $out
+
+# CLOCK NETS
+# With CLOCK_NETS set: each clock net's wire and pin capacitance in fF and its driver (instance and master, or the
+# port), for clock_wire_rc.py
+if {[info exists ::env(CLOCK_NETS)] && $::env(CLOCK_NETS) ne ""} {
+  set out [open $::env(CLOCK_NETS) w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      error "no timing net for clock net [$net getName]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set source "port -"
+    } else {
+      set source "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"
+    }
+    puts $out [format "%s %.3f %.3f %s" [$net getName] [expr {[$sta_net wire_capacitance $scene max] * 1e15}] \
+      [expr {[$sta_net pin_capacitance $scene max] * 1e15}] $source]
+  }
+  close $out
+}
