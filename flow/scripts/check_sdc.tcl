@@ -86,6 +86,15 @@ foreach corner $corners {
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
+# The worst paths of a corner where setup or hold is missed, so that a miss in the read-back can be traced
+foreach corner $corners {
+  foreach {delay check} {max setup min hold} {
+    if {[sta::worst_slack -corner $corner -$delay] < 0} {
+      puts "check_sdc: $mode $corner: worst $check paths"
+      report_checks -path_delay $delay -corner $corner -group_path_count 3 -endpoint_path_count 1 -digits 1
+    }
+  }
+}
 
 # check_setup must report nothing, except in shift mode the two things that the move above frees: the clock gates' SE
 # pins, unconstrained, and scan_en, without an input delay. Every other line fails, and so does a heading this does not
