@@ -5,14 +5,14 @@ These notes are for the chip team that places ``bm3d_ht`` in the processor. The 
 and resets are specified in the interface document. Here we give what the hand-off views carry,
 and what an integrator needs but cannot read from them.
 
-The figures below come from run r21 (``runs/r21_one_piece.rst``): ``make signoff`` on a clean
-checkout, which builds the final database, writes and checks the views, and runs the full
-sign-off and the project's own checks. r21's stages repeat run r18's, and its final design
-differs from r18's only in three cells swapped to SLVT; its view tables equal r18's but for
-setup at SS. The placement test of the abstract was run on r18's LEF, which is byte for byte
-r21's. The tables of the views are printed by
-``flow/scripts/view_figures.py build/flow`` (``make view-figures``) from that run's build. The
-README says whether the block is signed off.
+The figures below are those of release 1.1, from run r27 (``runs/r27_one_piece.rst``): ``make
+signoff`` in one piece on a clean clone, which builds the final database, writes and checks the
+views, and runs the full sign-off, in release mode, and the project's own checks. Release 1.0's
+figures (run r21) are in these notes as of commit 7119be9. The placement test of the abstract was
+run on r18's LEF, with the same outline, pins and grid; r27's abstract was checked by
+``check_lef.py`` but not placed. The tables of the views are printed by
+``flow/scripts/view_figures.py build/flow`` (``make view-figures``) from r27's build. The README
+says whether the block is signed off.
 
 Hand-off views
 --------------
@@ -92,7 +92,7 @@ the die's lower-left corner:
 
 Each point lies on an M7 strap of its net, which is a ``VDD`` or ``VSS`` pin shape in the
 abstract. Each VDD strap is centred on its points and each VSS strap 0.032 um from them, on the
-M7 track grid (``check_lef.py``, r21).
+M7 track grid (``check_lef.py``, r27).
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ M7 track grid (``check_lef.py``, r21).
      - full height of the die, pins, one strap of each net through every feed point
 
 The straps take 21.9% of the M6 tracks and 16.9% of the M7 tracks (limit 30% each), measured by
-``flow/scripts/strap_share.tcl`` on the r21 database. A track counts as taken when a
+``flow/scripts/strap_share.tcl`` on the r27 database (r21's gave the same figures). A track counts as taken when a
 minimum-width wire on it would break the spacing that the strap's width needs.
 
 Clocks and port budgets
@@ -132,7 +132,7 @@ Clocks and port budgets
 
 ``clk`` and ``pclk`` are asynchronous. No path between them needs timing at the top level beyond
 the bounds in the block's SDC. The insertion delay below is measured from the clock port to the
-clock pins of the block's registers, clock gates and SRAMs, without derates (r21, rising edge).
+clock pins of the block's registers, clock gates and SRAMs, without derates (r27, rising edge).
 The mean is the mean over the registers, which the SDC uses.
 
 .. list-table::
@@ -147,55 +147,55 @@ The mean is the mean over the registers, which the SDC uses.
      - Earliest pin
    * - ``clk``
      - SS
-     - 482.6
-     - 388.6
-     - 528.7
-     - 140.1
-     - ``u_pipeline.u_buffer_b1.u_macro/clk``
+     - 441.3
+     - 332.4
+     - 486.4
+     - 154.0
+     - ``u_bank_a0.u_macro/clk``
    * - ``clk``
      - TT
-     - 365.3
-     - 299.7
-     - 407.4
-     - 107.7
-     - ``u_bank_a5.u_macro/clk``
+     - 334.7
+     - 260.4
+     - 368.9
+     - 108.6
+     - ``u_bank_a0.u_macro/clk``
    * - ``clk``
      - FF
-     - 298.3
-     - 247.2
-     - 339.9
-     - 92.6
+     - 274.9
+     - 217.7
+     - 306.2
+     - 88.6
      - ``u_bank_a5.u_macro/clk``
    * - ``pclk``
      - SS
-     - 107.7
-     - 102.8
-     - 114.5
-     - 11.7
+     - 107.0
+     - 102.2
+     - 112.4
+     - 10.1
      - ``config_values[3]$_SDFFE_PN0P_/CLK``
    * - ``pclk``
      - TT
-     - 78.5
-     - 74.7
-     - 83.7
-     - 9.0
+     - 78.0
+     - 74.3
+     - 82.1
+     - 7.8
      - ``config_values[3]$_SDFFE_PN0P_/CLK``
    * - ``pclk``
      - FF
-     - 62.7
-     - 59.5
-     - 67.0
-     - 7.5
+     - 62.3
+     - 59.2
+     - 65.7
+     - 6.5
      - ``config_values[3]$_SDFFE_PN0P_/CLK``
 
-The earliest ``clk`` pin at every corner is an SRAM's, since the SRAM clock pins are moved up
-the tree until each SRAM is clocked ahead of the registers that drive its inputs.
+The earliest ``clk`` pin at every corner is an SRAM's, since each SRAM is clocked by a buffer of
+its own from a tree net that ends ahead of the registers that drive its inputs.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the
 clock pin:
 
 - patch bus: 613 ps outside the block each way, so the fetch block's registers must be clocked
-  with the block's mean arrival (482.6 ps after the block's ``clk`` pin at SS)
+  with the block's mean arrival (441.3 ps after the block's ``clk`` pin at SS)
 - pixel bus: 424 ps outside each way, APB 4.5 ns each way on ``pclk``
 - scan ports: 471 ps (``scan_in[15]`` and ``scan_out[15]`` 4.5 ns on ``pclk``) in ``func``,
   4 ns in ``shift``
@@ -204,16 +204,21 @@ clock pin:
 In the hand-off SDC each port delay names a ``-reference_pin``, the clock pin of the register
 that ``at_mean_arrival`` chose with SS, TT and FF loaded, and a comment gives the mean per
 corner. The SDC reads into a session without ``/opt/signoff``. With the hand-off netlist and
-SPEF it gives, in ``func``, setup +5.5 ps at SS and hold +20.6, +12.7 and +1.9 ps at SS, TT
-and FF (r21; r18, before the SLVT swaps, gave -7.1 ps of setup at SS). Sign-off takes the register nearest the mean
-one corner at a time, which moved r17's port figures by up to 1.2 ps.
+SPEF it gives, in ``func``, setup +3.9 ps at SS and hold +20.9, +12.5 and +6.1 ps at SS, TT
+and FF (r27), where sign-off gives +3.9 ps and +20.9, +12.5 and +6.0 ps. Sign-off takes the
+register nearest the mean one corner at a time, which moved r17's port figures by up to 1.2 ps.
+The ``shift`` SDC's port delays count from a register chosen with ``scan_en`` held at its port,
+where OpenSTA passes no clock edge through the clock gates, so from the mean of the ungated
+registers only (263.7 ps at FF in its comment, against 274.9 ps over all registers); its patch
+input hold at FF therefore reads up to about 28 ps pessimistic (section What was not
+checked).
 
 The Liberty views time the ports from the ``clk`` and ``pclk`` pins, with the insertion delay
 inside every arc. They are written without the SDC's port drivers, because the model writer
 counts the clock port's driver into every arc: with the drivers, every clock-to-output arc at SS
 grew by 21 ps on ``clk`` and 10 ps on ``pclk`` (r16). The writer also sets the SDC's derates
 aside, so the views carry none. The chip applies its own drivers and derates. Port figures of
-the views (r21; outputs at 2.88 fF, the least load of their tables):
+the views (r27; outputs at 2.88 fF, the least load of their tables):
 
 .. list-table::
    :header-rows: 1
@@ -223,57 +228,57 @@ the views (r21; outputs at 2.88 fF, the least load of their tables):
      - TT (ps)
      - FF (ps)
    * - patch inputs, setup to ``clk`` (largest)
-     - -267.0
-     - -227.3
-     - -199.3
+     - -212.9
+     - -187.6
+     - -165.7
    * - patch inputs, hold from ``clk`` (largest)
-     - 356.5
-     - 284.4
-     - 243.3
+     - 293.6
+     - 246.0
+     - 216.1
    * - ``patch_ready``, ``clk`` to output
-     - 676.0
-     - 507.9
-     - 413.7
+     - 605.9
+     - 460.4
+     - 377.8
    * - pixel outputs, ``clk`` to output (largest)
-     - 616.7
-     - 454.7
-     - 363.1
+     - 566.2
+     - 420.7
+     - 337.9
    * - ``pix_ready``, setup to ``clk``
-     - -92.6
-     - -92.1
-     - -87.2
+     - -56.2
+     - -63.3
+     - -63.3
    * - ``pix_ready``, hold from ``clk``
-     - 343.9
-     - 272.4
-     - 230.2
+     - 288.5
+     - 231.3
+     - 196.6
    * - APB inputs, setup to ``pclk`` (largest)
-     - 541.7
-     - 373.4
-     - 278.5
+     - 543.4
+     - 374.8
+     - 279.5
    * - APB inputs, hold from ``pclk`` (largest)
-     - 17.2
-     - 20.1
-     - 20.1
+     - 15.5
+     - 19.1
+     - 19.2
    * - APB outputs, ``pclk`` to output (largest)
-     - 443.2
-     - 313.0
-     - 237.2
+     - 439.9
+     - 310.3
+     - 234.8
    * - ``clk`` min clock tree path
-     - 407.7
-     - 308.0
-     - 251.3
+     - 329.5
+     - 263.4
+     - 221.4
    * - ``clk`` max clock tree path
-     - 563.5
-     - 424.3
-     - 350.7
+     - 488.3
+     - 374.8
+     - 315.9
    * - ``pclk`` min clock tree path
-     - 94.8
-     - 68.0
-     - 53.6
+     - 94.4
+     - 67.7
+     - 53.3
    * - ``pclk`` max clock tree path
-     - 105.1
-     - 76.4
-     - 60.9
+     - 103.3
+     - 75.1
+     - 59.7
 
 The hold figures are large because the inputs reach their first flops within a short distance
 while the clock takes its full insertion delay. An input must therefore hold its value until
@@ -304,8 +309,7 @@ Test
 ----
 
 The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. The lengths
-below are from the scan shift simulations on the final netlist of r21, which pass in two and
-four states.
+below are from the scan shift simulations on the final netlist of r27, which pass in two and four states.
 
 .. list-table::
    :header-rows: 1
@@ -347,17 +351,17 @@ Power and IR drop
      - Value
      - Run
    * - Power in ``func`` at TT on the bench's sustained workload
-     - 123.0 mW, of which SRAMs 56.6 mW (estimate), clock 26.2 mW, leakage 1.5 mW
-     - sign-off on r21
+     - 112.4 mW, of which SRAMs 56.6 mW (estimate), clock 15.5 mW, leakage 1.5 mW
+     - sign-off on r27
    * - Power in ``shift``
      - not measured
      -
    * - Static IR drop, VDD, with the 108 feed points as the only sources
-     - 2.25% (15.8 mV, at bank A2)
-     - sign-off on r21
+     - 2.23% (15.6 mV, at bank A2)
+     - sign-off on r27
    * - Static IR drop, VSS, with the 108 feed points as the only sources
-     - 2.06% (14.4 mV, at transpose buffer B0)
-     - sign-off on r21
+     - 1.99% (13.9 mV, at transpose buffer B0)
+     - sign-off on r27
 
 The drops of the chip down to the feed points and of the block beyond them add, so the chip
 can take only what these figures leave of the 2.5% per rail.
@@ -371,7 +375,7 @@ typical corner:
 - every slack figure on a path through an SRAM: the fakeram Liberty views are typical only, so
   sign-off uses them at SS and FF with a 10% derate (no port arc of the block's Liberty views
   passes an SRAM)
-- the SRAM share of the power (56.6 mW on r21) and through it the total
+- the SRAM share of the power (56.6 mW on r27) and through it the total
 - the IR drop, which takes each SRAM's typical-only Liberty power plus the specification's 3 mW
   for each 256x128 macro and 2 mW for each 64x256 macro
 - DRC and LVS at the SRAMs, which are abstracts in the layout and black boxes in LVS
@@ -384,7 +388,7 @@ What was not checked
 --------------------
 
 - The Liberty views were not compared with flat timing of the block inside a chip. Hold inside
-  the block is met at FF by 2.1 ps only (sign-off on r21), so a chip that times the block flat
+  the block is met at FF by 6.0 ps only (sign-off on r27), so a chip that times the block flat
   with its own derates, uncertainty or a different FF extraction can read hold misses inside
   the block that these views do not show; the chip should time the block flat at FF.
 - The abstract was placed and routed to in a test floorplan at TT only, with the block's supply
@@ -393,5 +397,12 @@ What was not checked
 - In ``shift``, OpenSTA passes no edge through a clock gate whose test enable is held at 1, so
   the read-back (``check_sdc.tcl``) holds ``scan_en`` at 1 on the scan flops' SE pins instead of
   its port, which times the registers behind the gates. It then allows only the gates' SE pins
-  as unconstrained endpoints and ``scan_en`` without an input delay. On r21 it reads hold at FF
-  of +0.4 ps in ``shift``. Sign-off times ``shift`` with the port held, as the SDC says.
+  as unconstrained endpoints and ``scan_en`` without an input delay. On r21 it read hold at FF
+  of +0.4 ps in ``shift``; on r27 it reads -4.2 ps (TNS -5.5 ps), on ``patch_y[5]`` to
+  ``pin_entry[173]`` and, at -1.4 ps, ``scan_in[10]`` to ``column_in[3][15]``. Sign-off times
+  ``shift`` with the port held, as the SDC says, and its own mean arrival, and reads +6.0 ps on
+  the first path. The difference is the ``shift`` SDC's reference register for its port delays,
+  chosen by the SDC writer from the mean of the ungated registers (263.7 ps at FF) and timed at
+  246.9 ps in the read-back, against sign-off's mean of 274.9 ps. The hand-off ``shift`` SDC of
+  release 1.1 keeps this offset; a chip that times scan shift with it reads patch and scan input
+  hold at FF up to about 28 ps pessimistic.

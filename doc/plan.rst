@@ -523,11 +523,14 @@ delayed from 15 ps early on, a leaf of input port registers from 5 ps, because s
 those registers within 5% of the period of the mean arrival and the routes move ungated leaves
 about 20 ps earlier than the gated ones (run r26, ``make clock-arrivals``). The balance works
 on placement estimates, and that move is why the spread of register arrivals after routing
-stays over its target below. The scan
+stays over its target below. Neither the clock wires' routed capacitance in the estimate nor the
+global route's parasitics predict the move (run r27's record, section Why the routes widen the
+spread: estimates tried), so only a balance on the routed clock can answer it. The scan
 chains are reordered so that a shift step changes leaf only once a leaf. The SRAM clock pins are
 left out of the tree, and each SRAM gets a BUFx8 of its own beside its clock pin, fed from a
 tree net within 100 um that ends early enough for the SRAM to lead its earliest input register
-by 65 ps at SS. Up to release 1.0 the SRAM pins were moved up the tree instead, onto trunk nets,
+by 65 ps at SS; the same move of the ungated leaves takes about 10 ps of that lead at FF after
+routing (run r26). Up to release 1.0 the SRAM pins were moved up the tree instead, onto trunk nets,
 with up to 69 ps of slew at TT after the ECO (run r21). Trials r23a to r23k
 (``runs/r23_clock_tree_trials.rst``) chose this structure. ``flow/scripts/clock_targets.tcl``
 reports the figures below for each clock at SS, TT and FF, one corner a session, after the tree,
