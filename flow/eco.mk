@@ -156,7 +156,7 @@ $(ECO_FLOW)/reports/clock_eco.done: $(ECO_FLOW)/7_eco.odb | $(TT_LIBS)
 ECO_FROZEN := signoff/bm3d_ht_eco_frozen.toml
 
 $(ECO_FLOW)/frozen.toml: $(ECO_FLOW)/7_final.odb $(SCRIPTS)/eco_frozen.py
-	$(PYTHON) $(SCRIPTS)/eco_frozen.py $(BUILD)/7_final.def $(ECO_FLOW)/7_final.def $(ECO_FLOW)/reports/eco_added_cells.txt $@
+	$(PYTHON) $(SCRIPTS)/eco_frozen.py $(BUILD)/7_final.def $(ECO_FLOW)/7_final.def $@
 
 .PHONY: eco-frozen
 eco-frozen: $(ECO_FLOW)/frozen.toml

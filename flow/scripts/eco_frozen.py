@@ -29,7 +29,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="the base's final DEF")
     parser.add_argument("eco", help="the ECO's final DEF")
-    parser.add_argument("added_cells", help="eco_patch.tcl's list of added cells")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -37,9 +36,8 @@ def main():
     eco = components(arguments.eco)
     removed = sorted(name for name in base if name not in eco)
     moved = sorted(name for name in base if name in eco and base[name][2:] != eco[name][2:])
-    with open(arguments.added_cells) as handle:
-        added = [line.split() for line in handle if line.strip()]
-    flops = sorted(name for name, master in added if master.startswith("SDFH"))
+    # The spare clusters hold no flop, so every scan flop that the base lacks is one that the patch added.
+    flops = sorted(name for name in eco if name not in base and eco[name][0].startswith("SDFH"))
 
     fill = [name for name in removed if base[name][0].startswith("FILLER")]
     logic = [name for name in removed if not base[name][0].startswith("FILLER")]
