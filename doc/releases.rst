@@ -30,10 +30,10 @@ record of each release gives its full figures.
    * - 1.2
      - functional ECO on 1.1's layout (DC coefficient kept, spare cells)
      - c10a434
-     - r29 (clean clone, two invocations; r28 before it on a copy of r27's build)
+     - r30 (clean clone, one piece; r29 in two invocations and r28 on a copy of r27's build
+       before it)
      - SIGNOFF PASS of ``bm3d_ht_eco`` in release mode with 30 passed, ``lock``, ``frozen`` and
-       ``record`` judged; own checks open on the three listed clock targets; the one-piece run
-       is still to come
+       ``record`` judged; own checks open on the three listed clock targets
      - setup at SS +3.8 ps, hold at FF +6.2 ps in both modes, 112.38 mW at TT, 0 start cells moved, 700 nets routed again
 
 Release 1.0
@@ -344,7 +344,7 @@ The README lists these in short. Here is the detail.
 Release 1.2
 -----------
 
-Release 1.2 is commit c10a434, built by run r29 (``runs/r29_release.rst``). Its change keeps the DC value ``c`` at coefficient position
+Release 1.2 is commit c10a434, built by run r30 (``runs/r30_one_piece.rst``). Its change keeps the DC value ``c`` at coefficient position
 (0, 0) at every threshold and counts it in ``N`` (plan, section Stack transform and threshold),
 and ``ID`` reads 0x0B3D0101. Release 1.1 sent a flat area below the threshold as black (design
 review, row E1).
@@ -387,9 +387,14 @@ c10a434 changes only that script and its make rule, and the list it writes equal
 one. The second invocation, of c10a434, rebuilt no database and ran the frozen list, the views,
 sign-off and the own checks in 1 h 28 min.
 
+Run r30 (``runs/r30_one_piece.rst``) is the release run in one piece: ``make signoff
+SIGNOFF_MODE=--release`` once, from a clean clone of c10a434 beside the project folder, alone on
+the machine, in 3 h 12 min 48 s with 25.9 GB resident at most and exit status 0. Its base equals
+r27's by digest, its ECO's final DEF, netlist and views equal r29's (the SPEF files but for their
+date line), and sign-off of ``bm3d_ht_eco`` in release mode gave SIGNOFF PASS with 30 checks
+passed and r29's figures. The own checks ended OPEN on the same three listed clock targets.
+
 Open after release 1.2:
 
-- ``make signoff SIGNOFF_MODE=--release`` in one piece from a clean clone of commit c10a434,
-  alone on the machine (about 3 h 40 min by r29's stage times).
 - The register arrival spread and the SRAM lead at FF, as after release 1.1 (section Open after
   release 1.1).

@@ -187,3 +187,5 @@ Not run
 - ``make signoff`` in one piece: this run needed a second invocation after the fix of
   ``eco_frozen.py``. By r29's stage times the whole run of commit c10a434 takes about 3 h 40 min
   (2 h 8 min to the ECO's final database, 1 h 28 min after it) on a machine of its own.
+
+Run r30 (``runs/r30_one_piece.rst``) is that one-piece run.

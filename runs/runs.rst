@@ -283,6 +283,15 @@ Runs
      - 0
      - 0 router markers after the ECO's route
      - 25,965 (sign-off)
+   * - r30
+     - 417ea93 (patches in eco/)
+     - release 1.2 in one piece: make signoff SIGNOFF_MODE=--release once from a clean clone of c10a434 beside the project folder, 3 h 12 min 48 s, 25.9 GB; base equal to r27's and ECO equal to r29's by digest; sign-off of bm3d_ht_eco in release mode: SIGNOFF PASS, 30 checks passed with lock, frozen and record judged; release 1.2
+     - sign-off +3.8
+     - sign-off 0
+     - sign-off met at every corner (+6.2 at FF in both modes)
+     - 0
+     - 0 router markers after the ECO's route
+     - 25,965 (sign-off)
 
 Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_columns.rst``,
 ``r04_smaller_netlist.rst``, ``r05_stopped_placement.rst``, ``r06_first_clock_tree.rst``,
@@ -291,7 +300,7 @@ Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_c
 ``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, ``r14_clock_tree.rst``, ``r15_closure_tree.rst``,
 ``r16_views_handoff.rst``, ``r17_one_piece.rst``, ``r18_one_piece.rst``, ``r21_one_piece.rst`` (with r19 and r20),
 ``r22_power_breakdown.rst``, ``r23_clock_tree_trials.rst``, ``r24_one_piece.rst``, ``r25_hold_swaps.rst``, ``r26_one_piece.rst`` (with trials fin26 and t26p), ``r27_one_piece.rst`` (release 1.1, with the
-clock estimate trials), ``r28_eco.rst`` (release 1.2's ECO), ``r29_release.rst`` (release 1.2's release run), and ``own_checks.rst`` for the project's
+clock estimate trials), ``r28_eco.rst`` (release 1.2's ECO), ``r29_release.rst`` (release 1.2's release run in two invocations), ``r30_one_piece.rst`` (release 1.2's release run in one piece), and ``own_checks.rst`` for the project's
 own checks. Placed pictures:
 ``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``, ``r17_placed.png``; routed:
 ``r17_routed.png``, ``r18_routed.png`` (``flow/scripts/save_image.py`` on the final DEF, with

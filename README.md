@@ -8,9 +8,9 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![final layout of release 1.2, runs r28 and r29](runs/r28_final.png)
+![final layout of release 1.2, runs r28 to r30](runs/r28_final.png)
 
-Release 1.2's final database, drawn from run r28's final DEF, which equals r29's (`make
+Release 1.2's final database, drawn from run r28's final DEF, which equals r30's (`make
 layout-picture`): SRAM macros in gold, the area that standard cells cover in green, VDD and VSS
 straps on M6 and M7 in red and blue, no signal routing.
 
@@ -20,29 +20,24 @@ straps on M6 and M7 in red and blue, no signal routing.
 |---|---|---|---|---|
 | 1.0 | first signed-off design | 3f77fad | r21 | SIGNOFF PASS, every own check passing |
 | 1.1 | clock power recovery | a4e7d35 | r27 | SIGNOFF PASS in release mode; own checks open on three listed clock tree targets |
-| 1.2 | DC value kept through the threshold, as a functional ECO on 1.1's layout | c10a434 | r29 | SIGNOFF PASS in release mode (`bm3d_ht_eco`); own checks open on the same three targets; the one-piece run is still to come |
+| 1.2 | DC value kept through the threshold, as a functional ECO on 1.1's layout | c10a434 | r30 | SIGNOFF PASS in release mode (`bm3d_ht_eco`); own checks open on the same three targets |
 
 Release 1.2 keeps the DC value through the hard threshold, so that a flat area below the
-threshold comes out at its own value instead of black, and `ID` reads 0x0B3D0101. It is a
-functional ECO on release 1.1's routed database: the patches in `eco/` change a copy of 1.1's
-locked sources, and the ECO stage brings the changed cones into 1.1's final database with every
-start cell in place, adds spare cell clusters for later metal-only changes and routes only the
-touched nets. Run r29 (`runs/r29_release.rst`) is `make signoff SIGNOFF_MODE=--release` from a
-clean clone beside the project folder: 1.1's base, equal to r27's by its GDS and DEF digests,
-the ECO, equal to r28's by its final DEF and netlist, and sign-off of `bm3d_ht_eco` in release
-mode, **SIGNOFF PASS** with 30 checks passed, `lock`, `frozen` and `record` among them. It took
-two invocations: the first (commit 6b04a95) stopped at the ECO's frozen list on a file that no
-stage writes, and the second (commit c10a434, which fixes only that script) rebuilt no database
-and ran the rest in 1 h 28 min. The one-piece run of c10a434 is still to come. Three clock tree
-targets that 1.1 missed too stay missed and listed in `signoff/pending`, so no release since 1.0
-is signed off on its own checks. Release notes: `doc/releases.rst`.
+threshold comes out at its own value instead of black; `ID` reads 0x0B3D0101. It is a functional
+ECO on 1.1's routed database: patches in `eco/`, every start cell in place, spare cell clusters
+for later metal-only changes, only the touched nets routed. Run r30 (`runs/r30_one_piece.rst`),
+`make signoff SIGNOFF_MODE=--release` in one piece from a clean clone beside the project folder
+(3 h 13 min), built 1.1's base equal to r27's by digest and the ECO equal to r29's, and gave
+**SIGNOFF PASS** with 30 checks passed, `lock`, `frozen` and `record` among them. Three clock tree
+targets that 1.1 missed too stay listed in `signoff/pending`, so no release since 1.0 is signed
+off on its own checks. Release notes: `doc/releases.rst`.
 
 ## Targets and measured results
 
-Release 1.1 on run r27 and release 1.2 on run r29 (`runs/r27_one_piece.rst`,
-`runs/r29_release.rst`).
+Release 1.1 on run r27 and release 1.2 on run r30 (`runs/r27_one_piece.rst`,
+`runs/r30_one_piece.rst`).
 
-| Target | Specification | 1.1, r27 | 1.2, r29 | Source |
+| Target | Specification | 1.1, r27 | 1.2, r30 | Source |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 943 ps | setup +3.9 ps | setup +3.8 ps | sign-off slack |
 | Group interval, frame change | at most 128, 2,000 cycles | 110, 1,528 cycles | 110, 1,528 cycles | bench `workload` |
@@ -67,23 +62,20 @@ Release 1.1 on run r27 and release 1.2 on run r29 (`runs/r27_one_piece.rst`,
 
 Closed (detail by release in `doc/releases.rst`):
 - Documents, bit-exact model, RTL frozen at commit be67180, testbench, mutants, coverage.
-- The flow from the seven-layer set-up to GDS and hand-off views under make, with own checks each
-  seen to fail on a bad input (`runs/own_checks.rst`).
-- Releases 1.0 (r21), 1.1 (r27) and 1.2 (r29), each built by `make signoff` from a clean clone.
-- Release 1.2's change, its ECO stage, spare cells and the bench run `flat_areas`, which fails
-  on 1.1's RTL and passes on 1.2's; the hand-off `shift` SDC's reference register and the
-  read-back held to sign-off within 1 ps; the own misses listed in `signoff/pending`.
+- The flow to GDS and hand-off views under make, with own checks each seen to fail on a bad input
+  (`runs/own_checks.rst`).
+- Releases 1.0 (r21), 1.1 (r27) and 1.2 (r30), each by `make signoff` in one piece from a clean
+  clone; 1.2's change, ECO stage, spare cells and bench run `flat_areas` (fails on 1.1's RTL),
+  the `shift` SDC's read-back within 1 ps of sign-off, the own misses in `signoff/pending`.
 
 Open:
-- Release 1.2's `make signoff SIGNOFF_MODE=--release` in one piece from a clean clone of commit
-  c10a434, alone on the machine (about 3 h 40 min by r29's times).
 - Register arrival spread at SS and FF, missed by five trees, since routes move the ungated
   registers about 20 ps earlier than the gated ones (`runs/r27_one_piece.rst`).
 - SRAM lead at FF, missed by four trees, by the same move of the ungated leaves.
 
 ## Known weaknesses
 
-Detail in `doc/releases.rst`, `runs/r28_eco.rst` and `runs/r29_release.rst`:
+Detail in `doc/releases.rst`, `runs/r28_eco.rst` and `runs/r30_one_piece.rst`:
 - Four mutants of 1.2's sign-off draw survive. `tests/mutants/prove_mutants.py` proves two
   equivalent and two under assumptions on their unit's inputs.
 - No test reaches the inverse Haar's saturation to 16 bits. Streams outside the fetch block
@@ -108,16 +100,15 @@ It runs the model's self-check and case comparison, the bench, mutants and cover
 sign-off, the patched bench in the ECO configuration (`make eco-function`), the four-state run,
 the flow through global placement with its checks, and early sign-off.
 
-`make signoff` signs off release 1.2 from a clean checkout, in about 3 h 40 min on 15 cores by
-run r29's stage times: 1.1's base by 1.1's stages (`build/flow/`), its digests against r27's
-(`make base-digest`), the ECO (`build/eco/`), then the full `signoff run
-signoff/bm3d_ht_eco.toml` with the ECO's views and own checks beside it, the power breakdown and
-the SDC read-backs against sign-off. Its last line says OWN CHECKS PASS, OPEN (only listed
-misses) or FAIL. `make signoff-base` signs off the base as 1.1 was. `SIGNOFF_MODE=--record` (the
-default) adds the run to `runs/signoff.csv`; a release run uses `SIGNOFF_MODE=--release` from a
-clone beside the project folder, so that `lock` is judged. Single stages (`make synth`, `place`,
-`cts`, `route`, `final`, `views`, `scan-sim`, `check-clock`) rerun when their inputs' content
-changes; thread counts are pinned per stage.
+`make signoff` signs off release 1.2 from a clean checkout, in 3 h 13 min on 15 cores (run r30):
+1.1's base by 1.1's stages (`build/flow/`), its digests against r27's (`make base-digest`), the
+ECO (`build/eco/`), then `signoff run signoff/bm3d_ht_eco.toml` with the ECO's views and own
+checks beside it, the power breakdown and the SDC read-backs. Its last line says OWN CHECKS
+PASS, OPEN (only listed misses) or FAIL. `make signoff-base` signs off the base as 1.1 was.
+`SIGNOFF_MODE=--record` (the default) adds the run to `runs/signoff.csv`; `--release`, from a
+clone beside the project folder, judges `lock`. Single stages (`make synth`, `place`, `cts`,
+`route`, `final`, `views`, `scan-sim`, `check-clock`) rerun when their inputs' content changes;
+thread counts are pinned per stage.
 
 ## Tools
 
