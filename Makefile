@@ -10,8 +10,8 @@ SIGNOFF_JOBS ?= 14
 SIGNOFF_MODE ?= --record
 CHECKS := build/checks
 
-.PHONY: ci function coverage xcheck cases model-check early signoff signoff-base signoff-build own-checks base-digest \
-  own-checks-layout own-checks-verdict
+.PHONY: ci function coverage xcheck cases model-check early signoff signoff-1.2 signoff-base signoff-build own-checks \
+  base-digest own-checks-layout own-checks-verdict
 
 # FUNCTION
 function:
@@ -36,9 +36,10 @@ early: $(BUILD)/4_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(CHECKS)/early
 
 # FULL SIGN-OFF
-# make signoff signs off release 1.2, the configuration that ships: from a clean checkout it builds release 1.1's base
-# by 1.1's stages, compares the base's GDS with run r27's, applies the ECO (flow/eco.mk) and runs signoff-build on the
-# ECO's folder. make signoff-base runs signoff-build on the base, as release 1.1 was signed off.
+# make signoff signs off release 1.3, the configuration that ships: from a clean checkout it builds release 1.1's base
+# by 1.1's stages, compares the base's GDS with run r27's, applies release 1.2's ECO to it and release 1.3's ECO to
+# 1.2's database (flow/eco.mk), and runs signoff-build on 1.3's folder. make signoff-1.2 and make signoff-base sign
+# off release 1.2 and the base as they were released.
 # signoff-build: from a clean checkout, the flow to GDS, then the command's full run with the views and the own checks
 # that need no sign-off figure beside it (its output goes to SIGNOFF_LOG and is shown when it ends), then the power
 # breakdown and the checks that compare with sign-off. Every part runs even when an earlier one fails, and the target
@@ -78,9 +79,26 @@ signoff-base: signoff-build
 base-digest: gds
 	cd $(BUILD) && sha256sum -c $(CURDIR)/runs/r27_digests.txt
 
-signoff: $(BUILD)/7_final.odb base-digest $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/tech.lef eco-frozen $(ECO_FLOW)/reports/clock_eco.done
-	+$(ECO_MAKE) signoff-build SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_REPORT=build/signoff/bm3d_ht_eco/report.json \
-	  SPARE_DISTANCE_UM=$(SPARE_DISTANCE) KEEP="$(ECO_KEEP)"
+signoff: $(BUILD)/7_final.odb base-digest $(ECO_FLOW)/7_final.odb $(ECO_SRC)/design.json
+	+$(ECO13_MAKE) eco-signoff
+
+signoff-1.2: $(BUILD)/7_final.odb base-digest
+	+$(MAKE) --no-print-directory eco-signoff
+
+# RELEASE 1.3
+# The reset handshakes' change, as an ECO on release 1.2's database: the eco.mk rules in build/eco13, with every patch
+# up to 1.3's applied to the frozen sources, and release 1.2's sources and database as the base.
+ECO13_PATCHES := eco/1.3/rtl.patch eco/1.3/bench.patch eco/1.3/design.patch
+ECO13_MAKE = $(MAKE) --no-print-directory ECO=build/eco13 ECO_PATCHES="$(ECO_PATCHES) $(ECO13_PATCHES)" \
+  ECO_BASE_FLOW=$(ECO_FLOW) ECO_BASE_SRC=$(ECO_SRC) ECO_CONFIG=signoff/bm3d_ht_eco13.toml \
+  ECO_FROZEN=signoff/bm3d_ht_eco13_frozen.toml
+
+.PHONY: eco13-source eco13-function eco13-synth eco13-final eco13-gds eco13-views eco13-frozen
+eco13-source eco13-function eco13-synth:
+	+$(ECO13_MAKE) $(patsubst eco13-%,eco-%,$@)
+
+eco13-final eco13-gds eco13-views eco13-frozen: $(ECO_FLOW)/7_final.odb $(ECO_SRC)/design.json
+	+$(ECO13_MAKE) $(patsubst eco13-%,eco-%,$@)
 
 # Each own check runs even when an earlier one fails. A missed item that signoff/pending lists under its key (a key
 # without a colon) is open; own_checks.py gives the verdict. own-checks-layout runs the checks of the layout and the
@@ -114,4 +132,4 @@ own-checks-verdict:
 	  --items $(BUILD)/reports/clock_targets_check.txt $(BUILD)/reports/sdc_readback_check.txt 2>&1 | tee $(OWN_VERDICT)
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases function eco-function xcheck ci-flow early
+ci: model-check cases function eco-function eco13-function xcheck ci-flow early

@@ -1,7 +1,9 @@
-# RELEASE 1.2: FUNCTIONAL ECO ON RELEASE 1.1'S LAYOUT
+# FUNCTIONAL ECO ON A RELEASED LAYOUT
 # Release 1.1's RTL, bench, cases and constraints stay as released, and its flow builds the base database in
-# $(BUILD). The functional change is the patches in eco/, applied to a copy of the sources in $(ECO_SRC); the patched
-# model then writes the copy's cases again. The ECO stage works on the base's final database in $(ECO_FLOW).
+# $(BUILD). A functional change is a list of patches in eco/, applied to a copy of the sources in $(ECO_SRC); the
+# patched model then writes the copy's cases again. The ECO stage works on its base's final database in $(ECO_FLOW).
+# The defaults give release 1.2, on release 1.1's database. Release 1.3 runs these rules in a sub-make with its own
+# folder, all patches up to its own, and release 1.2's folders as its base (ECO13_MAKE in the Makefile).
 ECO ?= build/eco
 ECO_SRC := $(ECO)/src
 ECO_FLOW := $(ECO)/flow
@@ -9,6 +11,9 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/design.patch
 ECO_BASE_SOURCES := $(sort $(wildcard rtl/* tb/*.sv tb/models/* model/*.py) design.json $(shell find tests/cases -type f 2>/dev/null))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_CONFIG := signoff/bm3d_ht_eco.toml
+ECO_BASE_FLOW ?= $(BUILD)
+ECO_BASE_SRC ?=
+ECO_BASE_RTL := $(addprefix $(if $(ECO_BASE_SRC),$(ECO_BASE_SRC)/),$(RTL_FILES))
 
 .PHONY: eco-source eco-synth eco-function
 
@@ -35,7 +40,7 @@ eco-source: $(ECO_SRC)/design.json
 # FUNCTION
 # The patched design's bench in the eco configuration, as CI runs it
 eco-function: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CHECKS)/eco_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CHECKS)/$(notdir $(ECO))_function
 
 # SYNTHESIS of the patched RTL, with release 1.1's script and settings
 $(ECO_FLOW)/synth.stamp: $(ECO_SRC)/design.json FORCE
@@ -54,11 +59,11 @@ eco-synth: $(ECO_FLOW)/1_synth.v
 ECO_LIBERTY := $(SS_LIBS) $(MACRO_LIBS)
 
 $(ECO_FLOW)/reference_base.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard rtl/*.svh) $(SCRIPTS)/eco_reference.tcl,$(CELL_LIBS))
+	$(call stamp,$(ECO_BASE_RTL) $(wildcard $(if $(ECO_BASE_SRC),$(ECO_BASE_SRC)/)rtl/*.svh) $(SCRIPTS)/eco_reference.tcl,$(CELL_LIBS))
 
 $(ECO_FLOW)/reference_base.v: $(ECO_FLOW)/reference_base.stamp | $(SS_LIBS)
 	@mkdir -p $(ECO_FLOW)/logs
-	RTL_FILES="$(RTL_FILES)" OUTPUT=$@ $(YOSYS) -c $(SCRIPTS)/eco_reference.tcl > $(ECO_FLOW)/logs/reference_base.log 2>&1 \
+	RTL_FILES="$(ECO_BASE_RTL)" OUTPUT=$@ $(YOSYS) -c $(SCRIPTS)/eco_reference.tcl > $(ECO_FLOW)/logs/reference_base.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/reference_base.log; exit 1; }
 
 $(ECO_FLOW)/reference_eco.stamp: $(ECO_SRC)/design.json FORCE
@@ -89,12 +94,12 @@ SPARE_DISTANCE ?= 25
 SPARE_MASTERS ?= NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L \
   XOR2x2_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L BUFx2_ASAP7_75t_L
 
-$(ECO_FLOW)/patch.stamp: $(BUILD)/7_final.odb $(ECO_FLOW)/eco_patch.txt FORCE
-	$(call stamp,$(BUILD)/7_final.odb $(ECO_FLOW)/eco_patch.txt $(STAGE_COMMON) $(SDC_FUNC) $(SCRIPTS)/eco_patch.tcl $(SCRIPTS)/spare_cells.tcl,$(SPARE_PITCH) $(SPARE_LIMIT) $(SPARE_MASTERS) $(ECO_FLOP_MASTER))
+$(ECO_FLOW)/patch.stamp: $(ECO_BASE_FLOW)/7_final.odb $(ECO_FLOW)/eco_patch.txt FORCE
+	$(call stamp,$(ECO_BASE_FLOW)/7_final.odb $(ECO_FLOW)/eco_patch.txt $(STAGE_COMMON) $(SDC_FUNC) $(SCRIPTS)/eco_patch.tcl $(SCRIPTS)/spare_cells.tcl,$(SPARE_PITCH) $(SPARE_LIMIT) $(SPARE_MASTERS) $(ECO_FLOP_MASTER))
 
 $(ECO_FLOW)/8_patch.odb: $(ECO_FLOW)/patch.stamp
 	@mkdir -p $(ECO_FLOW)/logs
-	BUILD=$(ECO_FLOW) BASE_DATABASE=$(BUILD)/7_final.odb PATCH=$(ECO_FLOW)/eco_patch.txt OUTPUT=$@ NUM_THREADS=$(ECO_THREADS) \
+	BUILD=$(ECO_FLOW) BASE_DATABASE=$(ECO_BASE_FLOW)/7_final.odb PATCH=$(ECO_FLOW)/eco_patch.txt OUTPUT=$@ NUM_THREADS=$(ECO_THREADS) \
 	  SPARE_PITCH=$(SPARE_PITCH) SPARE_LIMIT=$(SPARE_LIMIT) SPARE_MASTERS="$(SPARE_MASTERS)" ECO_FLOP_MASTER=$(ECO_FLOP_MASTER) \
 	  $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco_patch.tcl 2>&1 | tee $(ECO_FLOW)/logs/8_patch.log
 
@@ -146,20 +151,28 @@ eco-views: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/tech.lef
 
 # CLOCK FIGURES of the ECO's routes; the tree stage is the base's.
 $(ECO_FLOW)/reports/clock_eco.done: $(ECO_FLOW)/7_eco.odb | $(TT_LIBS)
-	cp $(BUILD)/reports/clock_cts_ss.txt $(BUILD)/reports/clock_cts_tt.txt $(BUILD)/reports/clock_cts_ff.txt $(ECO_FLOW)/reports/
+	cp $(ECO_BASE_FLOW)/reports/clock_cts_ss.txt $(ECO_BASE_FLOW)/reports/clock_cts_tt.txt \
+	  $(ECO_BASE_FLOW)/reports/clock_cts_ff.txt $(ECO_FLOW)/reports/
 	$(call clock_targets,$(ECO_FLOW)/7_eco.odb,$(ECO_FLOW)/7_eco.spef,eco,$(ECO_FLOW))
 	@touch $@
 
 # FROZEN LIST
-# What the ECO removed from the base and the flops that it added, for sign-off's [frozen] check. The list is
-# committed as signoff/bm3d_ht_eco_frozen.toml, and make fails where a build gives another one.
+# What the ECO removed from its base and the flops that it added, for sign-off's [frozen] check. The list is
+# committed as ECO_FROZEN, and make fails where a build gives another one.
 ECO_FROZEN := signoff/bm3d_ht_eco_frozen.toml
 
 $(ECO_FLOW)/frozen.toml: $(ECO_FLOW)/7_final.odb $(SCRIPTS)/eco_frozen.py
-	$(PYTHON) $(SCRIPTS)/eco_frozen.py $(BUILD)/7_final.def $(ECO_FLOW)/7_final.def $@
+	$(PYTHON) $(SCRIPTS)/eco_frozen.py $(ECO_BASE_FLOW)/7_final.def $(ECO_FLOW)/7_final.def $@
 
 .PHONY: eco-frozen
 eco-frozen: $(ECO_FLOW)/frozen.toml
 	@cmp -s $< $(ECO_FROZEN) || { diff $(ECO_FROZEN) $< | head -20; \
 	  echo "the ECO's list for [frozen] differs from $(ECO_FROZEN)"; exit 1; }
 	@echo "the ECO's list for [frozen] equals $(ECO_FROZEN)"
+
+# SIGN-OFF of the ECO's layout by signoff-build (Makefile) in the ECO's folder
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/tech.lef eco-frozen $(ECO_FLOW)/reports/clock_eco.done
+	+$(ECO_MAKE) signoff-build SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	  SIGNOFF_REPORT=build/signoff/$(basename $(notdir $(ECO_CONFIG)))/report.json \
+	  SPARE_DISTANCE_UM=$(SPARE_DISTANCE) KEEP="$(ECO_KEEP)"

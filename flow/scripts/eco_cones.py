@@ -178,6 +178,15 @@ class Netlist:
                 pins[pin] = root(pins[pin])
         self.port_nets = {port: root(port) for port in self.outputs}
 
+    def rename(self, old, new):
+        """Gives a cell another name, in its drivers and loads too."""
+        self.cells[new] = self.cells.pop(old)
+        for net, (name, pin) in self.drivers.items():
+            if name == old:
+                self.drivers[net] = (new, pin)
+        for loads in self.loads.values():
+            loads[:] = [(new if name == old else name, pin) for name, pin in loads]
+
     def direction(self, master, pin):
         if master.startswith("$_"):
             return "output" if pin in ("Y", "Q") else "input"
@@ -341,6 +350,24 @@ def main():
     old = Netlist(arguments.old_reference, directions, sequential)
     reference = Netlist(arguments.new_reference, directions, sequential)
     new = Netlist(arguments.new, directions, sequential)
+
+    # RENAMED REGISTERS
+    # Yosys names a register after the kind of its cell ($_SDFFE_PP0P_, $_DFF_P_), so a register that loses its reset
+    # or enable comes back under another name. It keeps the base's cell, whose input cone is then compared and
+    # brought in as for any other register.
+    renamed = {}
+    for name, (master, _) in reference.cells.items():
+        if not reference.is_leaf_cell(master) or name in old.cells or "$_" not in name:
+            continue
+        stem = name.split("$_")[0]
+        matches = [other for other, (other_master, _) in old.cells.items() if old.is_leaf_cell(other_master)
+                   and other not in reference.cells and other.split("$_")[0] == stem]
+        if len(matches) == 1:
+            renamed[name] = matches[0]
+    for name, old_name in renamed.items():
+        reference.rename(name, old_name)
+        new.rename(final_name(name, arrays), final_name(old_name, arrays))
+
     old_sinks = old.signatures()
     new_sinks = reference.signatures()
 
@@ -431,6 +458,8 @@ def main():
             say(f"added {name} {new.cells[name][0]}")
         for name in removed_registers:
             say(f"removed {name}")
+        for name, old_name in sorted(renamed.items()):
+            say(f"renamed {name} keeps the cell {old_name}")
     return 0
 
 

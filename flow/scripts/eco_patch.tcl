@@ -371,9 +371,15 @@ foreach register $registers {
 }
 
 # SPARE CELLS
+# An ECO on a database that has the clusters already keeps them and adds none.
 source [file join [file dirname [info script]] spare_cells.tcl]
-set spare_result [spare_cells::place_clusters [split $::env(SPARE_MASTERS)] $::env(SPARE_PITCH) $::env(SPARE_LIMIT)]
-puts "eco: spare cells $spare_result"
+set spare_clusters [dict size [spare_cells::clusters]]
+if {$spare_clusters == 0} {
+  set spare_result [spare_cells::place_clusters [split $::env(SPARE_MASTERS)] $::env(SPARE_PITCH) $::env(SPARE_LIMIT)]
+  puts "eco: spare cells $spare_result"
+} else {
+  puts "eco: spare cells kept, $spare_clusters clusters"
+}
 
 check_placement -verbose
 global_connect
