@@ -91,7 +91,7 @@ signoff-1.2: $(BUILD)/7_final.odb base-digest
 ECO13_PATCHES := eco/1.3/rtl.patch eco/1.3/bench.patch eco/1.3/design.patch
 ECO13_MAKE = $(MAKE) --no-print-directory ECO=build/eco13 ECO_PATCHES="$(ECO_PATCHES) $(ECO13_PATCHES)" \
   ECO_BASE_FLOW=$(ECO_FLOW) ECO_BASE_SRC=$(ECO_SRC) ECO_CONFIG=signoff/bm3d_ht_eco13.toml \
-  ECO_FROZEN=signoff/bm3d_ht_eco13_frozen.toml
+  ECO_FROZEN=signoff/bm3d_ht_eco13_frozen.toml ECO_PREFIX=eco13
 
 .PHONY: eco13-source eco13-function eco13-synth eco13-final eco13-gds eco13-views eco13-frozen
 eco13-source eco13-function eco13-synth:

@@ -57,6 +57,8 @@ eco-synth: $(ECO_FLOW)/1_synth.v
 # CHANGED CONES
 # The base's and the patched RTL's netlists before technology mapping, compared register by register
 ECO_LIBERTY := $(SS_LIBS) $(MACRO_LIBS)
+# Start of the names of the cells and nets that an ECO brings in, one for each ECO on a database
+ECO_PREFIX ?= eco
 
 $(ECO_FLOW)/reference_base.stamp: FORCE
 	$(call stamp,$(ECO_BASE_RTL) $(wildcard $(if $(ECO_BASE_SRC),$(ECO_BASE_SRC)/)rtl/*.svh) $(SCRIPTS)/eco_reference.tcl,$(CELL_LIBS))
@@ -75,12 +77,13 @@ $(ECO_FLOW)/reference_eco.v: $(ECO_FLOW)/reference_eco.stamp | $(SS_LIBS)
 	  || { tail -20 $(ECO_FLOW)/logs/reference_eco.log; exit 1; }
 
 $(ECO_FLOW)/cones.stamp: $(ECO_FLOW)/reference_base.v $(ECO_FLOW)/reference_eco.v $(ECO_FLOW)/1_synth.v FORCE
-	$(call stamp,$(ECO_FLOW)/reference_base.v $(ECO_FLOW)/reference_eco.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/array_shapes.txt $(SCRIPTS)/eco_cones.py,$(ECO_LIBERTY))
+	$(call stamp,$(ECO_FLOW)/reference_base.v $(ECO_FLOW)/reference_eco.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/array_shapes.txt $(SCRIPTS)/eco_cones.py,$(ECO_LIBERTY) $(ECO_PREFIX))
 
 $(ECO_FLOW)/eco_patch.txt: $(ECO_FLOW)/cones.stamp
 	@mkdir -p $(ECO_FLOW)/reports
 	$(PYTHON) $(SCRIPTS)/eco_cones.py $(ECO_FLOW)/reference_base.v $(ECO_FLOW)/reference_eco.v $(ECO_FLOW)/1_synth.v $@ \
-	  --array-shapes $(ECO_FLOW)/array_shapes.txt --liberty $(ECO_LIBERTY) --report $(ECO_FLOW)/reports/eco_cones.txt
+	  --array-shapes $(ECO_FLOW)/array_shapes.txt --liberty $(ECO_LIBERTY) --report $(ECO_FLOW)/reports/eco_cones.txt \
+	  --prefix $(ECO_PREFIX)
 
 # PATCH, PLACEMENT AND GLOBAL ROUTES on the base's final database
 # Spare clusters of SPARE_MASTERS (gates of the kinds that the patch used, tied low) lie on a grid of at most SPARE_PITCH um, so that every register is within
@@ -149,10 +152,9 @@ eco-gds: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/tech.lef
 eco-views: $(ECO_FLOW)/7_final.odb $(ECO_FLOW)/tech.lef
 	+$(ECO_MAKE) views
 
-# CLOCK FIGURES of the ECO's routes; the tree stage is the base's.
+# CLOCK FIGURES of the ECO's routes; the tree stage is release 1.1's, in $(BUILD).
 $(ECO_FLOW)/reports/clock_eco.done: $(ECO_FLOW)/7_eco.odb | $(TT_LIBS)
-	cp $(ECO_BASE_FLOW)/reports/clock_cts_ss.txt $(ECO_BASE_FLOW)/reports/clock_cts_tt.txt \
-	  $(ECO_BASE_FLOW)/reports/clock_cts_ff.txt $(ECO_FLOW)/reports/
+	cp $(BUILD)/reports/clock_cts_ss.txt $(BUILD)/reports/clock_cts_tt.txt $(BUILD)/reports/clock_cts_ff.txt $(ECO_FLOW)/reports/
 	$(call clock_targets,$(ECO_FLOW)/7_eco.odb,$(ECO_FLOW)/7_eco.spef,eco,$(ECO_FLOW))
 	@touch $@
 

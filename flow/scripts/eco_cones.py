@@ -343,6 +343,7 @@ def main():
     parser.add_argument("--array-shapes", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco", help="start of the new cells' and nets' names")
     arguments = parser.parse_args()
 
     directions, sequential = read_liberty_pins(arguments.liberty)
@@ -413,11 +414,11 @@ def main():
         if leaf is not None:
             return "{" + " ".join(leaf) + "}"
         if net not in net_names:
-            net_names[net] = f"eco_net_{len(net_names)}"
+            net_names[net] = f"{arguments.prefix}_net_{len(net_names)}"
         return "{new " + net_names[net] + "}"
 
     lines = [PROLOGUE]
-    cell_names = {name: f"eco_cell_{index}" for index, name in enumerate(sorted(cone_cells))}
+    cell_names = {name: f"{arguments.prefix}_cell_{index}" for index, name in enumerate(sorted(cone_cells))}
     for name in sorted(cone_cells):
         master, pins = new.cells[name]
         connections = " ".join(f"{pin} {reference_of(net)}" for pin, net in sorted(pins.items()))
