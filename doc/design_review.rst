@@ -141,3 +141,40 @@ It changes the function, so release 1.2 fixes it as an ECO on release 1.1's layo
        carries the position, and an OR after the compare keeps ``c``. ``ID`` reads 0x0B3D0101.
      - ``flat_areas`` in release 1.2's bench (flat areas of value 11 and 12 at ``sigma`` 100, a
        dark textured area, threshold 0, an ``ID`` read)
+
+Release 1.3
+-----------
+
+These cases follow from the reset rules of the interface as releases 1.0 to 1.2 implemented
+them. Release 1.3 fixes them as an ECO on release 1.2's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2
+     - ``FEED0_NOISE`` is 100 and no transfer is busy. ``rst_n`` is low for 16 cycles and
+       ``presetn`` falls 11 ns after it. The core asks for a transfer in reset, and the APB side
+       answers before its own reset acts two or three ``pclk`` cycles later, with the old
+       registers. The core takes that transfer two cycles after its release and is ready 262
+       cycles later, 9.7 us before ``presetn`` rises. The registers then read their reset values,
+       but the first frame is filtered at ``sigma`` 100 and no transfer follows. At power-up the
+       core can take a snapshot that was never written.
+     - high
+     - The core also samples ``presetn`` on ``clk``. It sees the fall in two or three cycles,
+       one stage before its own reset's release, and takes no transfer until it has seen the
+       pin high for two cycles, by which time a request that the APB reset cleared has left its
+       synchronizer.
+     - ``reset_overlap`` in release 1.3's bench
+   * - E3
+     - After two frames, ``rst_n`` is held low for 10 us. ``STATUS`` reads 0x3 and ``FRAMES`` 2
+       for the whole reset, since the counter copy's request is held at 0 in core reset.
+     - medium
+     - The copy handshake runs in core reset too, and its snapshot carries ``CORE_READY`` 0 and
+       the cleared counters.
+     - ``reset_overlap`` in release 1.3's bench

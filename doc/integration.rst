@@ -300,6 +300,9 @@ Resets
 
 - ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk``
   cycles. A shorter pulse has an undefined effect.
+- ``presetn`` also reaches a synchronizer on ``clk`` in the core (from release 1.3), so ``clk``
+  must be at least half as fast as ``pclk`` for the core to see every pulse of the minimum
+  length.
 - ``clk`` must run while ``rst_n`` is low, and ``pclk`` while ``presetn`` is low, because both
   resets are synchronized in their own domain and used as synchronous resets. Assertion and
   release take effect three or four ``clk`` cycles later in the core and two or three ``pclk``

@@ -5,6 +5,11 @@ The block has one core clock (``clk``), one register clock (``pclk``) and two as
 reset inputs. Everything below is seen at the ports and in the registers, and is enough to
 build a testbench from. Numbers that the arithmetic needs are in the plan, section Function.
 
+The block is specified for any ``clk`` up to 1.06 GHz and any ``pclk`` up to 100 MHz, with
+``clk`` at least half as fast as ``pclk`` while both run. The two clocks are asynchronous. Either
+clock may stop while its own reset is not applied, and the transfers and copies between the
+domains then wait for it.
+
 Ports
 -----
 
@@ -204,9 +209,12 @@ The output of the block is defined for streams that keep these rules.
 - Candidates from adjacent frames (``patch_current`` low) may lie anywhere in the stripe.
 - The first group of a frame has ``patch_sof`` and the last has ``patch_eof``. A frame of one
   group has both.
+- A frame may end before its last grid point, by ``patch_eof`` or by the next ``patch_sof``. All
+  ``H`` rows are still sent, and a pixel that no group reached is sent as 0 and counted in
+  ``ZERO_WEIGHT``.
 
 A current-frame patch that breaks the window or column rule is still transformed with its group,
-but is not aggregated, and is counted in ``SKIPPED``. A group with ``patch_sof`` ends any frame
+but is not aggregated. Each slot (selected patch) that holds one is counted in ``SKIPPED``. A group with ``patch_sof`` ends any frame
 that is still open, as if that frame's last group had carried ``patch_eof``.
 
 Throughput
@@ -214,7 +222,13 @@ Throughput
 
 With ``patch_valid`` and ``pix_ready`` held high, the interval between the first beats of two
 successive groups of one frame is at most 128 ``clk`` cycles, leaving out the first eight
-groups of each frame. A frame change costs at most 2,000 cycles more than eight such groups.
+groups of each frame. A frame change costs at most 2,000 cycles more than eight such groups,
+measured from the first beat of the old frame's last group to the first beat of the new frame's
+ninth group, less 8 x 128 cycles.
+
+These bounds are those of the LANES 8 build, which is the one signed off. A LANES 4 build takes
+154 cycles a group, and its frame change at ``H = 32`` takes 3,256 cycles, 2,024 more than eight
+groups of 154 (``tests/throughput/measure.py``, run r31).
 
 Pixel bus
 ---------
@@ -237,6 +251,7 @@ releases differ only in pixels aggregated from a group whose DC value was below 
 The block never needs ``pix_ready`` to make progress on the patch bus for long. When the pixel
 bus is held off long enough that the band has no free row slot for the next group, the group
 waits before the inverse stage and ``patch_ready`` falls once the buffers ahead of it are full.
+How many groups the block takes beyond those whose rows the band can hold is free.
 No pixel is lost or corrupted by back-pressure of any length.
 
 Registers
@@ -264,7 +279,7 @@ high and changes nothing. A read of an unmapped address returns 0.
      - W1
      - 0
      - bit 0 ``COUNT_CLEAR``: the core clears its four counters when it takes the next
-       configuration transfer. Reads as 0.
+       configuration transfer. A write of 0 does not cancel a pending clear. Reads as 0.
    * - 0x010
      - ``FEED0_NOISE``
      - RW
@@ -315,16 +330,17 @@ high and changes nothing. A read of an unmapped address returns 0.
      - ``SKIPPED``
      - RO
      - 0
-     - [15:0] current-frame patches not aggregated (window or column rule)
+     - [15:0] current-frame slots not aggregated (window or column rule)
    * - 0x050
      - ``ZERO_WEIGHT``
      - RO
      - 0
-     - [15:0] output pixels sent as 0 because their weight was 0
+     - [15:0] output pixels of weight 0, which are sent as 0, counted when read from the band
 
 The four counters live in the core, stop at 0xFFFF, and are cleared by a core reset and by
-``COUNT_CLEAR``. The APB side holds a copy that the core refreshes continuously, so a counter
-read is at most a few microseconds old. ``CORE_READY`` comes over the same path.
+``COUNT_CLEAR``. The APB side holds a copy that the core refreshes continuously, also while the
+core is in reset, so a counter read is at most 13 ``pclk`` cycles plus 10 ``clk`` cycles old
+(139.4 ns at the rated clocks). ``CORE_READY`` comes over the same path.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -335,8 +351,16 @@ registers, filled by a transfer over a request and acknowledge handshake.
 - A write to any feed register or to ``CONTROL`` marks a transfer as pending. A pending transfer
   starts when the previous one has completed, and carries the register values as they are when it
   starts. A write during a transfer is carried by the next one.
+- A transfer completes when the core's acknowledge has been withdrawn, after an APB reset too.
+  Until then the APB side holds the values that the transfer carries, and ``presetn`` does not
+  change them.
 - After a core reset the core asks for a transfer itself, so the APB side sends one even if no
   register was written.
+- With both clocks running and the core out of reset, the core takes a transfer within 4 ``clk``
+  cycles of its start, and the transfer completes (``TRANSFER_BUSY`` falls unless another is
+  pending) within 8 ``clk`` cycles plus 8 ``pclk`` cycles of its start. A pending transfer starts
+  within one ``pclk`` cycle of the previous one's completion. After an APB reset the core takes
+  none until it has seen ``presetn`` high (section Resets).
 - A frame takes the settings of its feed from the shadow when its first group (``patch_sof``) is
   accepted. Every group of the frame then uses those settings, whatever later transfers bring.
   If the shadow is written in the same cycle as a ``patch_sof`` beat is accepted, the frame takes
@@ -347,9 +371,10 @@ Resets
 
 Both resets are asynchronous inputs. Each is synchronized in its own domain, so assertion and
 release take effect two or three cycles of that domain's clock later for the APB side, and three
-or four ``clk`` cycles later for the core. The minimum lengths are
-16 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``. A shorter pulse has an
-undefined effect.
+or four ``clk`` cycles later for the core. The core also samples ``presetn`` on ``clk``. It sees
+it fall two or three ``clk`` cycles later and rise three or four cycles later, and takes no
+configuration transfer in between. The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and
+4 ``pclk`` cycles for ``presetn``. A shorter pulse has an undefined effect.
 
 Core reset (``rst_n``) alone:
 
@@ -362,18 +387,24 @@ Core reset (``rst_n``) alone:
   a frame that was cut by the reset is sent.
 - The APB registers keep their values. A transfer in flight when the reset hits is either taken
   whole or not at all, and the core's own request after reset is always answered.
+- ``STATUS.CORE_READY`` and the four counters read 0 once the copy has been refreshed in reset,
+  at most 13 ``pclk`` cycles plus 10 ``clk`` cycles after the reset takes effect, and for as long
+  as it is applied.
 
 APB reset (``presetn``) alone:
 
-- ``apb_pready`` is low while the reset is applied, and the registers return to their reset
+- ``apb_pready`` is low while the reset is in effect, and the registers return to their reset
   values.
 - The core keeps its shadow configuration and goes on working. It sees no transfer until a
   register is written again or the core itself is reset.
 - A transfer in flight is either taken whole by the core or not at all. The counter copies on
   the APB side read 0 until the core next refreshes them.
 
-Both resets together: the block starts as after power-up. The core waits for the transfer that
-it asks for once the APB side is out of reset.
+Both resets together (both low at one time, in either order): the block starts as after
+power-up. The core takes no transfer that started before the APB side's reset took effect. It
+waits for the transfer that it asks for once the APB side is out of reset, so its first frame
+uses the registers' reset values unless software has written them by then. ``patch_ready`` and
+``CORE_READY`` stay low until that transfer has been taken.
 
 Outcomes where requests meet
 ----------------------------

@@ -154,8 +154,9 @@ so the first groups of the new frame wait for the old rows whose slots they need
 - ``H = 2160`` (a multiple of 24): the old rows in slots 10 to 13 must go first, four rows of
   about 133 cycles each.
 - ``(H - 1) mod 24`` at most 13: all 14 old rows must go first. This is the worst case, about
-  1,860 cycles of retirement, part of which overlaps the old frame's last groups. The bench
-  measures 1,440 cycles at ``H = 40`` against the 2,000-cycle bound.
+  1,860 cycles of retirement, part of which overlaps the old frame's last groups. The frame
+  change measured as the interface states (section Throughput) takes 1,796 cycles at ``H = 32``
+  and at ``H = 38`` against the 2,000-cycle bound (``tests/throughput/measure.py``, run r31).
 
 Pipeline
 --------
@@ -367,8 +368,13 @@ Clocks, resets and modes
 
 The clocks are asynchronous. The only crossings are the configuration and counter handshakes,
 each a request through two synchronizer flops with its data held stable until the acknowledge
-returns. Both resets are synchronized in their own domain by ``reset_synchronizer`` and used as
-synchronous resets, because ASAP7 has no scan flop with an asynchronous reset. The core reset then
+returns. The counter handshake runs in core reset too, so the APB side's copy shows the reset
+state. Both resets are synchronized in their own domain by ``reset_synchronizer`` and used as
+synchronous resets, because ASAP7 has no scan flop with an asynchronous reset. ``config_sync``
+also samples ``presetn`` on ``clk`` and takes no transfer while it sees it low or just released,
+because the APB side can take many core cycles to act on its reset. An APB reset that overlaps a
+core reset is therefore seen before the core leaves its reset, and a transfer started before it is
+never taken. The core reset then
 passes one more register, ``reset_register``, of which there are 26: one for each unit and each
 SRAM wrapper, so that no reset net spans the die. A clock gate is clocked about 250 ps earlier in
 the tree than the registers that drive its enable (run r06, the first clock tree), and a single reset
@@ -412,7 +418,7 @@ LANES 4 reuses the LANES 8 transform engines and only splits each estimate row i
      - not synthesized
 
 Neither value comes near the planned 50,000 instances, and LANES 4 misses the group budget
-(146 cycles a group). We keep LANES 8. The synthesized netlist is within sign-off's size bar
+(154 cycles a group, run r31). We keep LANES 8. The synthesized netlist is within sign-off's size bar
 of 150,000 cells without buffers and ties (1.5 times the ceiling of 100,000), but nearly three
 times the plan's estimate. Most of the difference is in flops: 31,396 against a planned 18,000,
 of which the S3 register blocks take 4,096, the S4 transposes 3,456, the SRAM wrappers 3,584 and
