@@ -31,3 +31,19 @@ bm3d_ht_eco,setup_slack_ns,0.003834
 bm3d_ht_eco,synth_cells,149223
 bm3d_ht_eco,timed_endpoints,136222
 bm3d_ht_eco,wire_length_um,1.37057e+06
+bm3d_ht_eco13,bench_cycles,170898
+bm3d_ht_eco13,bench_frame_change_cycles,1528
+bm3d_ht_eco13,bench_group_cycles,110
+bm3d_ht_eco13,cell_area_um2,25968.2
+bm3d_ht_eco13,core_area_um2,84417.8
+bm3d_ht_eco13,die_area_um2,84699.9
+bm3d_ht_eco13,excepted_endpoints,792
+bm3d_ht_eco13,exceptions,20
+bm3d_ht_eco13,hold_slack_ns,0.006255
+bm3d_ht_eco13,max_delays_ns,10.943
+bm3d_ht_eco13,period_ns,0.943
+bm3d_ht_eco13,power_mw,112.397
+bm3d_ht_eco13,setup_slack_ns,0.003834
+bm3d_ht_eco13,synth_cells,149106
+bm3d_ht_eco13,timed_endpoints,136234
+bm3d_ht_eco13,wire_length_um,1.37233e+06

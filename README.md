@@ -8,11 +8,11 @@ SRAM banks, and sends restored pixels of its 240-pixel stripe to the Wiener stag
 in SystemVerilog and implemented on ASAP7 with metal layers M1 to M7 at 943 ps (1.06 GHz) at
 the SS corner, by our own Yosys and OpenROAD flow driven by make.
 
-![final layout of release 1.2, runs r28 to r30](runs/r28_final.png)
+![final layout of release 1.3, run r32](runs/r32_final.png)
 
-Release 1.2's final database, drawn from run r28's final DEF, which equals r30's (`make
-layout-picture`): SRAM macros in gold, the area that standard cells cover in green, VDD and VSS
-straps on M6 and M7 in red and blue, no signal routing.
+Release 1.3's final database, drawn from run r32's final DEF (`make layout-picture`): SRAM macros
+in gold, the area that standard cells cover in green, VDD and VSS straps on M6 and M7 in red and
+blue, no signal routing.
 
 ## Releases
 
@@ -21,26 +21,32 @@ straps on M6 and M7 in red and blue, no signal routing.
 | 1.0 | first signed-off design | 3f77fad | r21 | SIGNOFF PASS, every own check passing |
 | 1.1 | clock power recovery | a4e7d35 | r27 | SIGNOFF PASS in release mode; own checks open on three listed clock tree targets |
 | 1.2 | DC value kept through the threshold, as a functional ECO on 1.1's layout | c10a434 | r30 | SIGNOFF PASS in release mode (`bm3d_ht_eco`); own checks open on the same three targets |
+| 1.3 | reset handshakes mended, as a functional ECO on 1.2's layout | this commit's parent chain, run r32 | r32 | SIGNOFF PASS in record mode (`bm3d_ht_eco13`), 29 passed; own checks open on the same three targets; release run still to do |
 
-Release 1.2 keeps the DC value through the hard threshold, so that a flat area below the
-threshold comes out at its own value instead of black; `ID` reads 0x0B3D0101. It is a functional
-ECO on 1.1's routed database: patches in `eco/`, every start cell in place, spare cell clusters
-for later metal-only changes, only the touched nets routed. Run r30 (`runs/r30_one_piece.rst`),
-`make signoff SIGNOFF_MODE=--release` in one piece from a clean clone beside the project folder
-(3 h 13 min), built 1.1's base equal to r27's by digest and the ECO equal to r29's, and gave
-**SIGNOFF PASS** with 30 checks passed, `lock`, `frozen` and `record` among them. Three clock tree
-targets that 1.1 missed too stay listed in `signoff/pending`, so no release since 1.0 is signed
-off on its own checks. Release notes: `doc/releases.rst`.
+Release 1.3 mends two faults of the handshakes between `clk` and `pclk`. When both resets
+overlap, the core no longer takes a configuration transfer that started before the APB side's
+reset acted, so its first frame uses the reset values. While the core is held in reset, `STATUS`
+and the counters read 0. The core samples `presetn` itself for this, and the counter copy runs
+in reset; `ID` reads 0x0B3D0102. It is a functional ECO on 1.2's routed database, made as 1.2's
+was: patches in `eco/1.3/` on the frozen sources, the changed cones brought in with every start
+cell in place, only the touched nets routed. Run r32 (`runs/r32_eco.rst`) built it on this
+session's rebuild of the base and of 1.2 and gave SIGNOFF PASS with 29 checks passed (setup at SS +3.8 ps, hold at FF +6.3 ps, 112.40 mW, IR 2.23%, 0 start cells moved). It ran in steps in one build
+folder, not as `make signoff` in one piece from a clean clone, and not in release mode, which
+are still to do. The three clock tree targets that 1.1 and 1.2 missed stay listed in
+`signoff/pending`, so no release since 1.0 is signed off on its own checks. Release notes:
+`doc/releases.rst`.
 
 ## Targets and measured results
 
 Release 1.1 on run r27 and release 1.2 on run r30 (`runs/r27_one_piece.rst`,
-`runs/r30_one_piece.rst`).
+`runs/r30_one_piece.rst`). Release 1.3 on run r32 (`runs/r32_eco.rst`) repeats 1.2's figures
+within 0.1 ps and 0.02 mW: hold at FF +6.3 ps, 112.40 mW, spread 64.8 / 41.9 ps, SRAM C0 lead
+21.8 ps, 0 start cells moved, 569 removed, 3 flops added.
 
 | Target | Specification | 1.1, r27 | 1.2, r30 | Source |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 943 ps | setup +3.9 ps | setup +3.8 ps | sign-off slack |
-| Group interval, frame change | at most 128, 2,000 cycles | 110, 1,528 cycles | 110, 1,528 cycles | bench `workload` |
+| Group interval, frame change | at most 128, 2,000 cycles | 110, 1,796 cycles at H = 32 and 38 | 110, 1,796 cycles at H = 32 and 38 | bench `workload`; `tests/throughput/measure.py`, r31 |
 | Hold at SS / TT / FF, 8 ps uncertainty | at least 0 (release target at FF: 5 ps) | +20.9 / +12.5 / +6.0 ps | +20.0 / +12.2 / +6.2 ps | sign-off slack |
 | Power at TT on the workload | at most 115 mW (release goal) | 112.38 mW | 112.38 mW (clock 15.53) | sign-off power |
 | Static IR drop | at most 2.5% per rail | 2.23% | 2.23% | sign-off ir |
@@ -69,6 +75,7 @@ Closed (detail by release in `doc/releases.rst`):
   the `shift` SDC's read-back within 1 ps of sign-off, the own misses in `signoff/pending`.
 
 Open:
+- Release 1.3's `make signoff` in one piece from a clean clone, in release mode (r32 ran in steps).
 - Register arrival spread at SS and FF, missed by five trees, since routes move the ungated
   registers about 20 ps earlier than the gated ones (`runs/r27_one_piece.rst`).
 - SRAM lead at FF, missed by four trees, by the same move of the ungated leaves.
@@ -100,7 +107,7 @@ It runs the model's self-check and case comparison, the bench, mutants and cover
 sign-off, the patched bench in the ECO configuration (`make eco-function`), the four-state run,
 the flow through global placement with its checks, and early sign-off.
 
-`make signoff` signs off release 1.2 from a clean checkout, in 3 h 13 min on 15 cores (run r30):
+`make signoff` signs off release 1.3 (1.2's ECO, then `build/eco13/` on it; `make signoff-1.2` signs off 1.2 as released). For 1.2 it took 3 h 13 min on 15 cores (run r30):
 1.1's base by 1.1's stages (`build/flow/`), its digests against r27's (`make base-digest`), the
 ECO (`build/eco/`), then `signoff run signoff/bm3d_ht_eco.toml` with the ECO's views and own
 checks beside it, the power breakdown and the SDC read-backs. Its last line says OWN CHECKS
@@ -125,7 +132,7 @@ thread counts are pinned per stage.
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their Makefiles |
-| `eco/` | patches of release 1.2's change, applied by make to a copy under `build/eco/src` |
+| `eco/` | patches of release 1.2's change (`build/eco/src`) and of 1.3's (`eco/1.3/`, `build/eco13/src`), applied by make to copies |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `doc/` | specification, interface, review table, integration notes and releases |
 | `runs/` | table of runs and a record of each run that decided something |
