@@ -320,7 +320,9 @@ Test
 ----
 
 The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. The lengths
-below are from the scan shift simulations on the final netlist of r27, which pass in two and four states.
+below are release 1.3's, from the scan shift simulations on the final netlist of run r32, which
+pass in two and four states. Each ECO stitched its new flops into the chain of the register they
+stand beside, so the lengths differ from release to release.
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +331,26 @@ below are from the scan shift simulations on the final netlist of r27, which pas
      - Clock
      - Flops
      - Inverted at ``scan_out``
-   * - 0 to 6, 8 to 13
+   * - 0 to 6, 8, 10 to 13
      - ``clk``
      - 2,133
      - yes
-   * - 7, 14
+   * - 7, 9
      - ``clk``
      - 2,134
      - no
+   * - 14
+     - ``clk``
+     - 2,137
+     - yes
    * - 15
      - ``pclk``
      - 216
      - no
+
+Release 1.2's chain 14 has 2,134 flops and is not inverted (chain trace of ``scan_shift.py`` on
+its final netlist as rebuilt in run r32). Release 1.1's chain 9 has 2,133 flops and is inverted
+as well (run r27).
 
 - Every flop is an SDFH, whose output is inverted, so a chain of odd length returns its data
   inverted. The chains hold no other inverter.

@@ -226,9 +226,11 @@ groups of each frame. A frame change costs at most 2,000 cycles more than eight 
 measured from the first beat of the old frame's last group to the first beat of the new frame's
 ninth group, less 8 x 128 cycles.
 
-These bounds are those of the LANES 8 build, which is the one signed off. A LANES 4 build takes
-154 cycles a group, and its frame change at ``H = 32`` takes 3,256 cycles, 2,024 more than eight
-groups of 154 (``tests/throughput/measure.py``, run r31).
+These bounds are those of the LANES 8 build, which is the one signed off. The frame change moves
+by a few cycles from one frame pair to another with the frames' candidate positions. A LANES 4
+build takes 154 cycles a group, and its frame change between two frames of ``H = 32`` took 3,256
+to 3,258 cycles in 48 runs, 2,024 to 2,026 more than eight groups of 154
+(``tests/throughput/measure.py``, run r34); other frames may take a few cycles more.
 
 Pixel bus
 ---------
@@ -272,8 +274,9 @@ high and changes nothing. A read of an unmapped address returns 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0B3D0101
-     - block identity and release. Release 1.2 reads 0x0B3D0101, release 1.1 read 0x0B3D0100.
+     - 0x0B3D0102
+     - block identity and release. Release 1.3 reads 0x0B3D0102, release 1.2 read 0x0B3D0101,
+       release 1.1 0x0B3D0100.
    * - 0x004
      - ``CONTROL``
      - W1

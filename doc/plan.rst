@@ -155,8 +155,11 @@ so the first groups of the new frame wait for the old rows whose slots they need
   about 133 cycles each.
 - ``(H - 1) mod 24`` at most 13: all 14 old rows must go first. This is the worst case, about
   1,860 cycles of retirement, part of which overlaps the old frame's last groups. The frame
-  change measured as the interface states (section Throughput) takes 1,796 cycles at ``H = 32``
-  and at ``H = 38`` against the 2,000-cycle bound (``tests/throughput/measure.py``, run r31).
+  change measured as the interface states (section Throughput) took 1,796 to 1,802 cycles
+  between two frames of ``H = 32`` and 1,796 to 1,806 between two of ``H = 38``, against 1,528
+  to 1,536 between two of ``H = 40`` (48 runs each, ``tests/throughput/measure.py``, run r34).
+  The figure moves with the frames' candidate positions, so other frames may take a few cycles
+  more; the 2,000-cycle bound held in every run.
 
 Pipeline
 --------

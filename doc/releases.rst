@@ -398,3 +398,29 @@ Open after release 1.2:
 
 - The register arrival spread and the SRAM lead at FF, as after release 1.1 (section Open after
   release 1.1).
+
+Release 1.3
+-----------
+
+Release 1.3 mends two handshakes between ``clk`` and ``pclk`` (interface, section Resets). When
+the two resets overlap, the core no longer takes a configuration transfer that the APB side
+started before its own reset acted, so its first frame uses the reset values; ``config_sync``
+samples ``presetn`` on ``clk`` through two synchronizer flops and one more, and takes no transfer
+while it sees the pin low or for two cycles after it rises. The counter copy now runs in core
+reset, so ``STATUS`` and the counters read 0 while the core is held there. ``ID`` reads
+0x0B3D0102.
+
+It is made as 1.2 was, on 1.2's final database: patches in ``eco/1.3/`` on the frozen sources
+(applied after 1.2's, in ``build/eco13/src``), the changed cones (202 sinks, three new registers)
+brought in with every start cell in place, 569 cells without loads removed, and only the
+touched nets routed. The new flops join the chain of the register they stand beside, so scan
+chain 14 has 2,137 flops (integration notes, section Test). Sign-off's configuration
+``signoff/bm3d_ht_eco13.toml`` includes the locked limits and keeps 1.2's ports, pins, outline,
+placement and clock tree, with the removed cells and the new flops listed in
+``signoff/bm3d_ht_eco13_frozen.toml``. The new bench run ``reset_overlap`` fails on 1.2's RTL and
+passes on 1.3's.
+
+Run r32 (``runs/r32_eco.rst``) built it first, in steps, on 1.2's database rebuilt in the same
+folder, with sign-off in record mode: SIGNOFF PASS with 29 checks passed, setup at SS +3.8 ps,
+hold at FF +6.3 ps in both modes, 112.40 mW at TT, IR drop 2.23%, 0 start cells moved. The own
+checks ended OPEN on the three listed clock targets.

@@ -16,16 +16,27 @@ GROUP_BUDGET = 128
 BENCH_FIGURES = ("group_cycles", "frame_change_cycles", "cycles")
 
 # RUNS
-# name, LANES, frame heights (feed 0, then feed 1), raw frame change wanted
-RUNS = [
-    ("lanes8_h32", 8, (32, 24), False),
-    ("lanes8_h38", 8, (38, 24), False),
-    ("lanes8_h40", 8, (40, 24), False),
-    ("lanes4_h8", 4, (8, 8), False),
-    ("lanes4_h9", 4, (9, 9), False),
-    ("lanes4_h40", 4, (40, 40), False),
-    ("lanes4_h32", 4, (32, 24), True),
+# Each figure moves by a few cycles with the frames' random candidate positions (the case's seed)
+# and with the phase of pclk against clk (the APB transfers that start each frame), so every class
+# runs with SEEDS x PHASES_NS and is reported as its least and largest value.
+SEEDS = tuple(range(1, 17))
+PHASES_NS = (3.217, 0.400, 5.550)
+BENCH_PHASE_NS = 3.217
+BENCH_SEED = 1
+
+# class, LANES, frame heights (feed 0, then feed 1), swept
+CLASSES = [
+    ("lanes8_h40_24", 8, (40, 24), False),
+    ("lanes8_h32", 8, (32, 32), True),
+    ("lanes8_h38", 8, (38, 38), True),
+    ("lanes8_h40", 8, (40, 40), True),
+    ("lanes4_h8", 4, (8, 8), True),
+    ("lanes4_h32", 4, (32, 32), True),
+    ("lanes4_h40", 4, (40, 40), True),
 ]
+# The class of the committed workload case: the same case and the bench's own figures.
+WORKLOAD_CLASS = "lanes8_h40_24"
+WORKLOAD_FIGURES = {"group_cycles": 110, "frame_change_cycles": 1528, "cycles": 170898}
 
 
 KIT_CELLS = """`ASAP7_CLOCK_GATE(ICGx1_ASAP7_75t_R)
@@ -68,6 +79,11 @@ def build_bench(design, lanes):
     shutil.copy(os.path.join(ROOT, "design.json"), folder)
     replace_once(os.path.join(folder, "rtl", "bm3d_ht.sv"), "parameter int LANES = 8",
                  "parameter int LANES = %d" % lanes)
+    # pclk's start offset becomes a plusarg of the copy, with the bench's value as its default
+    replace_once(os.path.join(folder, "tb", "bm3d_ht_tb.sv"), "    #%.3f;\n" % BENCH_PHASE_NS,
+                 "    real pclk_phase_ns;\n"
+                 "    if (!$value$plusargs(\"pclk_phase_ns=%%f\", pclk_phase_ns)) pclk_phase_ns = %.3f;\n"
+                 "    #(pclk_phase_ns);\n" % BENCH_PHASE_NS)
 
     # The kit's fakeram_256x128 model ORs a write into the old word, so the copy stores the word
     # as written, as sign-off's bench does.
@@ -98,13 +114,14 @@ def build_bench(design, lanes):
 
 # CASES
 
-def write_case(source, name, heights):
-    folder = os.path.join(BUILD, name)
+def write_case(source, name, heights, seed):
+    folder = os.path.join(BUILD, "%s_s%d" % (name, seed))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     copy_tree(os.path.join(source, "model"), os.path.join(folder, "model"))
     generator = os.path.join(folder, "model", "make_cases.py")
     first, second = heights
+    replace_once(generator, 'case = Case("workload", %d)' % BENCH_SEED, 'case = Case("workload", %d)' % seed)
     replace_once(generator, "program = registers(24, 40, 40, 12, 72, 24)",
                  "program = registers(24, 40, %d, 12, 72, %d)" % (first, second))
     replace_once(generator, "bm3d_ht.Settings(24, 40, 40), grid_frame(case, 40, 0, 1)",
@@ -136,15 +153,18 @@ def write_case(source, name, heights):
 
 # MEASUREMENT
 
-def start_run(binary, folder, period_ns):
-    log = open(os.path.join(folder, "bench.log"), "w")
-    command = [binary, "+test=workload", "+period_ns=%g" % period_ns]
+def log_path(folder, phase_ns):
+    return os.path.join(folder, "bench_p%.3f.log" % phase_ns)
+
+
+def start_run(binary, folder, period_ns, phase_ns):
+    log = open(log_path(folder, phase_ns), "w")
+    command = [binary, "+test=workload", "+period_ns=%g" % period_ns, "+pclk_phase_ns=%.3f" % phase_ns]
     process = subprocess.Popen(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT)
     return process, log, time.time()
 
 
-def read_run(name, folder, returncode, timed_out):
-    path = os.path.join(folder, "bench.log")
+def read_run(name, path, returncode, timed_out):
     with open(path) as handle:
         text = handle.read()
     if timed_out:
@@ -167,6 +187,11 @@ def read_run(name, folder, returncode, timed_out):
     return {figure: int(value) for figure, value in figures.items()}, verdict
 
 
+def span(values):
+    low, high = min(values), max(values)
+    return "%d" % low if low == high else "%d to %d" % (low, high)
+
+
 def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
@@ -174,53 +199,86 @@ def main():
     os.makedirs(BUILD, exist_ok=True)
 
     benches = {}
-    for lanes in sorted({run[1] for run in RUNS}, reverse=True):
+    for lanes in sorted({entry[1] for entry in CLASSES}, reverse=True):
         benches[lanes] = build_bench(design, lanes)
 
+    # runs: class, LANES, seed, phase
+    runs = []
     cases = {}
-    for name, lanes, heights, _ in RUNS:
-        cases[name] = write_case(benches[lanes][0], name, heights)
+    for name, lanes, heights, swept in CLASSES:
+        for seed in SEEDS if swept else (BENCH_SEED,):
+            cases[(name, seed)] = write_case(benches[lanes][0], name, heights, seed)
+            for phase_ns in PHASES_NS if swept else (BENCH_PHASE_NS,):
+                runs.append((name, lanes, seed, phase_ns))
 
-    # runs, at most JOBS at a time
-    waiting = list(RUNS)
+    # at most JOBS at a time
+    waiting = list(runs)
     active = {}
     finished = {}
     while waiting or active:
         while waiting and len(active) < JOBS:
-            name, lanes, _, _ = waiting.pop(0)
-            active[name] = start_run(benches[lanes][1], cases[name][0], period_ns)
+            run = waiting.pop(0)
+            name, lanes, seed, phase_ns = run
+            active[run] = start_run(benches[lanes][1], cases[(name, seed)][0], period_ns, phase_ns)
         time.sleep(1)
-        for name in list(active):
-            process, log, started = active[name]
+        for run in list(active):
+            process, log, started = active[run]
             elapsed = time.time() - started
             timed_out = process.poll() is None and elapsed > RUN_SECONDS
             if timed_out:
                 process.kill()
             if process.poll() is None and not timed_out:
                 continue
-            finished[name] = (elapsed, process.wait(), timed_out)
+            finished[run] = (elapsed, process.wait(), timed_out)
             log.close()
-            del active[name]
+            del active[run]
 
     failures = []
-    for name, lanes, heights, raw in RUNS:
-        elapsed, returncode, timed_out = finished[name]
+    results = {}
+    for run in runs:
+        name, lanes, seed, phase_ns = run
+        elapsed, returncode, timed_out = finished[run]
+        label = "%s seed %d phase %.3f ns" % (name, seed, phase_ns)
         try:
-            figures, verdict = read_run(name, cases[name][0], returncode, timed_out)
+            figures, verdict = read_run(label, log_path(cases[(name, seed)][0], phase_ns), returncode, timed_out)
         except Failure as failure:
             failures.append(str(failure))
             continue
-        frames = ", ".join("H %d with %d groups" % (height, groups) for height, groups, _ in cases[name][1])
-        print("RUN %s LANES %d, %s, %.0f s, %s" % (name, lanes, frames, elapsed, verdict))
-        for figure in BENCH_FIGURES:
-            print("FIGURE %s %s %d" % (name, figure, figures[figure]))
-
         # The bench prints the largest frame change less eight budgeted groups, or 0 when none is
         # larger. With one change in the case a positive figure gives the raw interval exactly.
-        if raw and figures["frame_change_cycles"] <= 0:
-            failures.append("%s: frame_change_cycles is 0, so the raw interval is not known" % name)
-        elif raw:
-            print("FIGURE %s frame_change_raw_cycles %d" % (name, figures["frame_change_cycles"] + 8 * GROUP_BUDGET))
+        if figures["frame_change_cycles"] <= 0:
+            failures.append("%s: frame_change_cycles is 0, so the raw interval is not known" % label)
+            continue
+        figures["frame_change_raw_cycles"] = figures["frame_change_cycles"] + 8 * GROUP_BUDGET
+        figures["frame_change_over_groups"] = figures["frame_change_raw_cycles"] - 8 * figures["group_cycles"]
+        results.setdefault(name, []).append((figures, verdict))
+        frames = ", ".join("H %d with %d groups" % (height, groups) for height, groups, _ in cases[(name, seed)][1])
+        print("RUN %s LANES %d, %s, %.0f s, %s, group %d, change %d (raw %d)" % (
+            label, lanes, frames, elapsed, verdict, figures["group_cycles"],
+            figures["frame_change_cycles"], figures["frame_change_raw_cycles"]))
+
+    # The committed workload case: its frames as committed and the bench's figures repeated
+    if WORKLOAD_CLASS in results:
+        committed = os.path.join(ROOT, "tests", "cases", "workload")
+        written = os.path.join(cases[(WORKLOAD_CLASS, BENCH_SEED)][0], "tests", "cases", "workload")
+        for item in sorted(os.listdir(committed)):
+            with open(os.path.join(committed, item), "rb") as one, open(os.path.join(written, item), "rb") as two:
+                if one.read() != two.read():
+                    failures.append("%s: %s differs from the committed workload case" % (WORKLOAD_CLASS, item))
+        figures = results[WORKLOAD_CLASS][0][0]
+        for figure, value in WORKLOAD_FIGURES.items():
+            if figures[figure] != value:
+                failures.append("%s: %s is %d, expected %d as the committed workload gives" % (WORKLOAD_CLASS, figure, figures[figure], value))
+
+    for name, lanes, heights, swept in CLASSES:
+        if name not in results:
+            continue
+        count = len(results[name])
+        # a verdict without the time and cycle of its failure
+        verdicts = sorted({re.sub(r" \(test .*\)$", "", verdict) for _, verdict in results[name]})
+        print("CLASS %s LANES %d, H %d then %d, %d runs: %s" % (name, lanes, heights[0], heights[1], count, "; ".join(verdicts)))
+        for figure in ("group_cycles", "frame_change_cycles", "frame_change_raw_cycles", "frame_change_over_groups"):
+            print("FIGURE %s %s %s" % (name, figure, span([figures[figure] for figures, _ in results[name]])))
     if failures:
         raise Failure("; ".join(failures))
 

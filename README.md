@@ -46,7 +46,7 @@ within 0.1 ps and 0.02 mW: hold at FF +6.3 ps, 112.40 mW, spread 64.8 / 41.9 ps,
 | Target | Specification | 1.1, r27 | 1.2, r30 | Source |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 943 ps | setup +3.9 ps | setup +3.8 ps | sign-off slack |
-| Group interval, frame change | at most 128, 2,000 cycles | 110, 1,796 cycles at H = 32 and 38 | 110, 1,796 cycles at H = 32 and 38 | bench `workload`; `tests/throughput/measure.py`, r31 |
+| Group interval, frame change | at most 128, 2,000 cycles | 110; 1,796 to 1,806 cycles at H = 32 and 38 (r34) | 110; 1,796 to 1,806 cycles at H = 32 and 38 (r34) | bench `workload`; `tests/throughput/measure.py` over 48 cases a height, r34 |
 | Hold at SS / TT / FF, 8 ps uncertainty | at least 0 (release target at FF: 5 ps) | +20.9 / +12.5 / +6.0 ps | +20.0 / +12.2 / +6.2 ps | sign-off slack |
 | Power at TT on the workload | at most 115 mW (release goal) | 112.38 mW | 112.38 mW (clock 15.53) | sign-off power |
 | Static IR drop | at most 2.5% per rail | 2.23% | 2.23% | sign-off ir |
