@@ -314,7 +314,11 @@ Resets
 - While the APB side is in reset, ``apb_pready`` is low. The core keeps its configuration and
   goes on working.
 - Both reset ports are timed at the block as asynchronous inputs bounded to one cycle of their
-  clock, with no hold check.
+  clock, with no hold check. The frozen SDC's bound on ``presetn`` (10 ns) also covers its path
+  to the core's synchronizer on ``clk`` (release 1.3), so that path is bounded to about ten ``clk``
+  cycles, not one. In r32's layout the pin reaches both first stages through one buffer in
+  45.3 ps at SS (``report_checks -from presetn`` on the hand-off netlist, SS SPEF and ``func``
+  SDC), well within a ``clk`` cycle, but no constraint holds it there.
 
 Test
 ----
