@@ -5,11 +5,14 @@ These notes are for the chip team that places ``bm3d_ht`` in the processor. The 
 and resets are specified in the interface document. Here we give what the hand-off views carry,
 and what an integrator needs but cannot read from them.
 
-Release 1.2's views (run r30, ``build/eco/flow/views/``, ``runs/r30_one_piece.rst``, equal to
+Release 1.3's views (run r33, ``build/eco13/flow/views/``, ``runs/r33_one_piece.rst``, made
+from final databases equal to r32's) have 1.1's ports, pins, outline, grid and clock tree. Their
+SDC read-backs agree with sign-off within 0.1 ps in both modes (hold at FF +6.4 ps against +6.3),
+and their scan chains are those of section Test. Release 1.2's views (run r30, ``build/eco/flow/views/``, ``runs/r30_one_piece.rst``, equal to
 runs r28's and r29's but for the SPEF files' date line) have 1.1's ports,
 pins, outline, grid and clock tree. Their SDC read-backs agree with sign-off within 0.2 ps in both
 modes (hold at FF +6.4 ps against +6.2), the strap share is 21.9% of M6 and 16.9% of M7, and the
-clock insertion at SS is 441.4 ps mean. Unless a figure names r28, r29 or r30, the figures below are those of
+clock insertion at SS is 441.4 ps mean. Unless a figure names r28 to r34, the figures below are those of
 release 1.1, from run r27 (``runs/r27_one_piece.rst``): ``make
 signoff`` in one piece on a clean clone, which builds the final database, writes and checks the
 views, and runs the full sign-off, in release mode, and the project's own checks. Release 1.0's

@@ -35,6 +35,13 @@ record of each release gives its full figures.
      - SIGNOFF PASS of ``bm3d_ht_eco`` in release mode with 30 passed, ``lock``, ``frozen`` and
        ``record`` judged; own checks open on the three listed clock targets
      - setup at SS +3.8 ps, hold at FF +6.2 ps in both modes, 112.38 mW at TT, 0 start cells moved, 700 nets routed again
+   * - 1.3
+     - functional ECO on 1.2's layout (reset handshakes)
+     - e90db7b
+     - r33 (clean clone, one piece; r32 in steps before it)
+     - SIGNOFF PASS of ``bm3d_ht_eco13`` in release mode with 30 passed, ``lock``, ``frozen`` and
+       ``record`` judged; own checks open on the three listed clock targets
+     - setup at SS +3.8 ps, hold at FF +6.3 ps in both modes, 112.40 mW at TT, 0 start cells moved, 1,584 nets routed again
 
 Release 1.0
 -----------
@@ -402,7 +409,8 @@ Open after release 1.2:
 Release 1.3
 -----------
 
-Release 1.3 mends two handshakes between ``clk`` and ``pclk`` (interface, section Resets). When
+Release 1.3 is commit e90db7b, built by run r33 (``runs/r33_one_piece.rst``). It mends two
+handshakes between ``clk`` and ``pclk`` (interface, section Resets). When
 the two resets overlap, the core no longer takes a configuration transfer that the APB side
 started before its own reset acted, so its first frame uses the reset values; ``config_sync``
 samples ``presetn`` on ``clk`` through two synchronizer flops and one more, and takes no transfer
@@ -424,3 +432,16 @@ Run r32 (``runs/r32_eco.rst``) built it first, in steps, on 1.2's database rebui
 folder, with sign-off in record mode: SIGNOFF PASS with 29 checks passed, setup at SS +3.8 ps,
 hold at FF +6.3 ps in both modes, 112.40 mW at TT, IR drop 2.23%, 0 start cells moved. The own
 checks ended OPEN on the three listed clock targets.
+
+Run r33 (``runs/r33_one_piece.rst``) is the release run: ``make signoff SIGNOFF_MODE=--release``
+once, from a clean clone of e90db7b beside the project folder, in 4 h 45 min 48 s with 26.4 GB
+resident at most and exit status 0, with other work beside it for its first hour. The base
+equals r27's by digest, and 1.2's and 1.3's final DEFs and netlists equal r32's. Sign-off of
+``bm3d_ht_eco13`` in release mode gave SIGNOFF PASS with 30 checks passed, ``lock``, ``frozen``
+and ``record`` among them, and r32's figures. The own checks ended OPEN on the same three listed
+clock targets.
+
+Open after release 1.3:
+
+- The register arrival spread and the SRAM lead at FF, as after release 1.1 (section Open after
+  release 1.1).

@@ -309,7 +309,16 @@ Runs
      - sign-off met at every corner (+6.3 at FF in both modes)
      - 0
      - 0 router markers after the ECO's route
-     - 25,965 (sign-off)
+     - 25,968 (sign-off)
+   * - r33
+     - 0d23c40 (patches in eco/ and eco/1.3/)
+     - release 1.3 in one piece: make signoff SIGNOFF_MODE=--release once from a clean clone of e90db7b beside the project folder, 4 h 45 min 48 s, 26.4 GB; base equal to r27's and 1.2 and 1.3 equal to r32's by digest; sign-off of bm3d_ht_eco13 in release mode: SIGNOFF PASS, 30 checks passed with lock, frozen and record judged; release 1.3
+     - sign-off +3.8
+     - sign-off 0
+     - sign-off met at every corner (+6.3 at FF in both modes)
+     - 0
+     - 0 router markers after the ECO's route
+     - 25,968 (sign-off)
    * - r34
      - be67180 (frozen RTL, LANES 8 and 4)
      - throughput measurement, no layout: 16 seeds and three pclk offsets a class; frame change 1,796 to 1,802 at H = 32, to 1,806 at H = 38, 1,528 to 1,536 at H = 40; LANES 4 3,256 to 3,258 from beat to beat at H = 32
@@ -327,7 +336,7 @@ Records: ``r01_first_global_placement.rst``, ``r02_placement.rst``, ``r03_scan_c
 ``r11_signoff.rst``, ``r12_one_piece.rst``, ``r13_eco_trial.rst``, ``r14_clock_tree.rst``, ``r15_closure_tree.rst``,
 ``r16_views_handoff.rst``, ``r17_one_piece.rst``, ``r18_one_piece.rst``, ``r21_one_piece.rst`` (with r19 and r20),
 ``r22_power_breakdown.rst``, ``r23_clock_tree_trials.rst``, ``r24_one_piece.rst``, ``r25_hold_swaps.rst``, ``r26_one_piece.rst`` (with trials fin26 and t26p), ``r27_one_piece.rst`` (release 1.1, with the
-clock estimate trials), ``r28_eco.rst`` (release 1.2's ECO), ``r29_release.rst`` (release 1.2's release run in two invocations), ``r30_one_piece.rst`` (release 1.2's release run in one piece), ``r31_throughput.rst``, ``r32_eco.rst`` (release 1.3's ECO), ``r34_throughput.rst``, and ``own_checks.rst`` for the project's
+clock estimate trials), ``r28_eco.rst`` (release 1.2's ECO), ``r29_release.rst`` (release 1.2's release run in two invocations), ``r30_one_piece.rst`` (release 1.2's release run in one piece), ``r31_throughput.rst``, ``r32_eco.rst`` (release 1.3's ECO), ``r33_one_piece.rst`` (release 1.3's release run in one piece), ``r34_throughput.rst``, and ``own_checks.rst`` for the project's
 own checks. Placed pictures:
 ``r04_placed.png``, ``r08_placed.png``, ``r09_placed.png``, ``r11_placed.png``, ``r17_placed.png``; routed:
 ``r17_routed.png``, ``r18_routed.png`` (``flow/scripts/save_image.py`` on the final DEF, with
